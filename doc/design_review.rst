@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ===========================================================================
+
+=========================
+Gavotte-MUD design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later for reset, stream and floorplan
+cases. Each finding was checked against the plan, and the plan was changed
+where it held. The table below gives each finding with the test or run that
+covers it. The result column names the state at the commit of this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - DR-1
+     - A 22 um spine over a turned H SRAM offers 453 horizontal tracks for at
+       least 512 wires (113%), and the quarter-point registers fall on the
+       SRAMs.
+     - critical
+     - The SRAMs leave the central spine (SR-4). The spine height follows from
+       the 56% top utilization and is checked against 70% use of its
+       horizontal tracks. Pipeline registers sit in the spine's rows.
+     - Track count in the specification, section 6, and the top's
+       global-route congestion map.
+     - open
+   * - DR-2
+     - With no end margin the snake's crossing (154 wires) and tile 0's weight
+       output (77 wires) must enter M6 pins on the die boundary.
+     - major
+     - End regions beyond the tile rows, link ports near the tile's spine edge,
+       block ports within the spine's height, unused link inputs tied off.
+     - Floorplan check script (pin sides, channel widths) and the top's routed
+       layout.
+     - open
+   * - DR-3
+     - Regularization added after the block exponent loses or saturates s
+       (d\ :sub:`0` 2.9% low, weights four times too large for a weak channel).
+     - major
+     - Each tile starts its diagonal accumulator at s (specification, section
+       2.3).
+     - Bench run ``test=cases``: s near 8% of the largest diagonal, s below
+       the exponent's LSB, weak channel with the largest s, bit-exact to the
+       model; accuracy script against floating-point MMSE.
+     - open
+   * - DR-4
+     - A rank-deficient G gives a pivot of zero or less and wrong weights for
+       layers 1 to 15.
+     - major
+     - Pivot clamped, r saturated, sticky PIVOT bit, the same in the model
+       (specification, section 2.5).
+     - Bench run ``test=cases``: equal full-scale layers with s = 0, an
+       all-zero layer, H = -32768 - j32768, PIVOT read back.
+     - open
+   * - DR-5
+     - Leading-bit counts ORed on the up path are not their maximum.
+     - major
+     - Every tile drives its diagonal's real part in one cycle and the spine
+       takes the leading one of the OR (specification, section 2.4).
+     - Bench run ``test=cases``: largest diagonal in tile 0, tile 15 and a
+       middle tile, exponent checked at tuser.
+     - open
+   * - DR-6
+     - The AXI4-Lite port takes a write while the core is in reset, and the
+       write is lost.
+     - major
+     - Ready signals low while either reset's last stage is asserted, and
+       s_axis_h_tready rises only after the spine's reset stage releases
+       (interface specification, section 7).
+     - Bench run ``test=core_reset``: AW, W and AR presented at every core
+       cycle from two cycles before assertion to four after release.
+     - open
+   * - DR-7
+     - A one-cycle strobe of the bus domain is seen by two core edges, so a
+       write-1-to-clear acts twice.
+     - major
+     - Request toggles, acted on once by the core side. Set wins over clear.
+     - Bench run ``test=axil``: each W1C bit cleared in the cycle of its set,
+       in both core phases of the bus cycle.
+     - open
+   * - DR-8
+     - After a reset or a framing error the streams stay misaligned for good.
+     - major
+     - Framing rules of the interface specification, section 3.2 (as changed
+       by SR-3), and the first-beat flag of section 4.2 (SR-2).
+     - Bench runs ``test=core_reset`` and ``test=framing``: reset at beats 0,
+       1, 100 and 255 of each stream, tlast early and late.
+     - open
+   * - DR-9
+     - The early diagonal differs from a textbook Cholesky by one LSB, and
+       rounding half up breaks conjugate symmetry.
+     - minor
+     - Defined by the early formula with its own rounding point, and the model
+       keeps both triangles (specification, section 2.6).
+     - Bit-exact comparison with the model on every bundle of every bench run.
+     - open
+   * - DR-10
+     - The substitution budget row read 512 cycles for 64 x 32 / 2.
+     - minor
+     - 1,024 cycles (specification, section 3.2).
+     - The bench's measured bundle interval, FIGURE bundle_cycles.
+     - open
+   * - DR-11
+     - At one lane the interval is 3,780 cycles and the framing of a
+       four-block bundle was not stated.
+     - minor
+     - Throughput counted per two resource blocks, one 256-word H per bundle
+       at any lane count.
+     - The bench's bundle_cycles, computed per two resource blocks from LANES.
+     - open
+   * - SR-1
+     - After an odd number of requests, a reset of one domain alone makes the
+       core side see a toggle change: a false request after a bus reset, a
+       repeated write after a core reset.
+     - major
+     - While either reset is asserted, and in the first cycle after, the core
+       side's copy follows the toggle without acting. A request held when the
+       core reset arrives is answered once with SLVERR (interface
+       specification, section 7).
+     - Bench runs ``test=core_reset`` and ``test=axil_reset`` after an odd
+       number of requests.
+     - open
+   * - SR-2
+     - The receiver cannot tell a weight bundle cut by a reset from the start
+       of the next one.
+     - major
+     - m_axis_w_tuser[5] marks beat 0 of every bundle (interface
+       specification, section 4.2).
+     - Bench runs ``test=core_reset`` and ``test=framing``.
+     - open
+   * - SR-3
+     - The resynchronization rule of the plan discards a complete bundle
+       after every reset and the bundle after every short one.
+     - major
+     - A frame starts at the first beat after reset or after any tlast and is
+       kept only if tlast falls on beat 255. Dropping up to the next tlast is
+       only for a beat 255 without tlast (interface specification, section
+       3.2).
+     - Bench run ``test=framing``: good bundle right after reset, short and
+       long frames.
+     - open
+   * - SR-4
+     - SRAMs turned by 90 degrees cannot be made in a FinFET process, and
+       upright they do not fit a 31 um spine.
+     - major
+     - Macros only at R0, R180, MX or MY. The SRAMs stand upright in widened
+       ends of the spine, H at the west and weights at the east, and the tile
+       shape, spine height, track count and die size are derived again
+       (specification, section 6).
+     - Floorplan check script (macro orientation) on the placed top.
+     - open

@@ -1,0 +1,244 @@
+.. ===========================================================================
+.. interface.rst : Gavotte-MUD ports, streams, registers and resets
+.. ===========================================================================
+
+=====================================
+Gavotte-MUD interface specification
+=====================================
+
+1 Overview
+==========
+
+Gavotte-MUD takes channel estimates on an AXI4-Stream slave, computes the MMSE
+weights of each bundle and sends them on an AXI4-Stream master. Software
+configures it through AXI4-Lite registers and is told of events by one
+interrupt. Everything in this document can be seen at the block's ports. The
+arithmetic is defined in the Gavotte-MUD block specification, section 2.
+
+2 Ports
+=======
+
+The ports are listed below by interface. Port budgets are counted from the
+mean clock arrival at the registers.
+
+=================== ====== ====== ========== ========= ======================================
+Port                Dir    Bits   Clock      Edge      Meaning
+=================== ====== ====== ========== ========= ======================================
+core_clk            in     1                 west      core clock, 1.0625 GHz
+axil_clk            in     1                 west      core_clk divided by 2, edges aligned
+core_rst_n          in     1      core_clk   west      core reset, synchronous, active low
+axil_rst_n          in     1      axil_clk   west      bus reset, synchronous, active low
+s_axis_h_tdata      in     128    core_clk   west      channel estimates
+s_axis_h_tvalid     in     1      core_clk   west
+s_axis_h_tready     out    1      core_clk   west
+s_axis_h_tlast      in     1      core_clk   west      last beat of a bundle
+m_axis_w_tdata      out    128    core_clk   east      weights
+m_axis_w_tvalid     out    1      core_clk   east
+m_axis_w_tready     in     1      core_clk   east
+m_axis_w_tlast      out    1      core_clk   east      last beat of a bundle
+m_axis_w_tuser      out    6      core_clk   east      bit 5 first beat, bits 4:0 block exponent
+s_axil_awaddr       in     8      axil_clk   west
+s_axil_awvalid      in     1      axil_clk   west
+s_axil_awready      out    1      axil_clk   west
+s_axil_wdata        in     32     axil_clk   west
+s_axil_wstrb        in     4      axil_clk   west
+s_axil_wvalid       in     1      axil_clk   west
+s_axil_wready       out    1      axil_clk   west
+s_axil_bresp        out    2      axil_clk   west
+s_axil_bvalid       out    1      axil_clk   west
+s_axil_bready       in     1      axil_clk   west
+s_axil_araddr       in     8      axil_clk   west
+s_axil_arvalid      in     1      axil_clk   west
+s_axil_arready      out    1      axil_clk   west
+s_axil_rdata        out    32     axil_clk   west
+s_axil_rresp        out    2      axil_clk   west
+s_axil_rvalid       out    1      axil_clk   west
+s_axil_rready       in     1      axil_clk   west
+irq                 out    1      core_clk   west      level, high while an enabled event is pending
+scan_en             in     1      both       west      scan shift enable, 0 in functional mode
+scan_in             in     16     both       west      scan chain inputs
+scan_out            out    16     both       east      scan chain outputs
+=================== ====== ====== ========== ========= ======================================
+
+The port budgets of the functional mode are listed below. In the scan shift
+mode both clocks run at 10 ns and every port has 30% of the period each way.
+
+================================ ============================= ==========
+Interface                        Budget outside the block      Clock
+================================ ============================= ==========
+s_axis_h_*                       425 ps, in and out            core_clk
+m_axis_w_*                       375 ps, in and out            core_clk
+s_axil_*                         940 ps, in and out            axil_clk
+irq, core_rst_n, axil_rst_n      50% of the period             own clock
+================================ ============================= ==========
+
+3 Channel-estimate stream
+=========================
+
+3.1 Word order
+--------------
+
+A bundle of H is 64 antennas by 16 layers of 16-bit complex values, 256 beats
+of 128 bits. Beat j = 4a + q carries H[a][4q+l] for l = 0 to 3, with the
+layout below.
+
+============== =====================
+Bits           Content
+============== =====================
+32l+15:32l     H[a][4q+l].re, Q1.15
+32l+31:32l+16  H[a][4q+l].im, Q1.15
+============== =====================
+
+3.2 Framing
+-----------
+
+A frame starts at the first beat after the core reset and at the first beat
+after every beat with tlast. Its beats are written in order to a free H SRAM.
+
+- A frame whose tlast falls on its beat 255 is complete and is queued for the
+  engine.
+- A frame whose tlast falls on an earlier beat is discarded.
+- A frame whose beat 255 has no tlast is discarded, and the beats that follow
+  are dropped up to and including the next beat with tlast.
+
+Each discarded frame increments DROP_COUNT once and sets STATUS.DROP. A frame
+that starts after a core reset in the middle of the sender's bundle ends early
+and is discarded, and the next complete bundle is taken.
+
+3.3 Flow control
+----------------
+
+s_axis_h_tready is low during the core reset and in the first cycle after it,
+and while both H SRAMs hold bundles that the engine has not finished with. It
+is high while beats are being dropped.
+
+4 Weight stream
+===============
+
+4.1 Word order
+--------------
+
+The weights of a bundle are 16 layers by 64 antennas, 256 beats in the order
+of the channel estimates. Beat j = 4a + q carries W[4q+l][a] for l = 0 to 3,
+with the real part in bits 32l+15:32l and the imaginary part in bits
+32l+31:32l+16, both Q3.13. The true weight is the value times
+2\ :sup:`-(e+15)`.
+
+4.2 Side band
+-------------
+
+m_axis_w_tuser[4:0] carries the block exponent e of the bundle on every beat.
+m_axis_w_tuser[5] is high on beat 0 of every bundle and low on the others.
+m_axis_w_tlast is high on beat 255.
+
+4.3 Order and cut bundles
+-------------------------
+
+Bundles leave in the order in which their channel estimates arrived. A core
+reset ends a bundle that is being sent, and it is not resumed. The receiver
+must discard an unfinished bundle when it sees a beat with tuser[5] high. A
+bundle is sent only once it is complete in its weight SRAM, so tvalid stays
+high from beat 0 to beat 255 except while tready is low.
+
+5 Registers
+===========
+
+5.1 Map
+-------
+
+The registers are 32 bits wide at the byte addresses below. Reserved bits read
+zero. Unmapped addresses read zero and ignore writes, with an OKAY response.
+
+======= ============== ======== ========== ==================================================
+Address Name           Access   Reset      Fields
+======= ============== ======== ========== ==================================================
+0x00    ID             RO       0x47560001 identification
+0x04    CONTROL        RW       0          bit 0 ENABLE, start bundles
+0x08    NOISE_VAR      RW       0          s, unsigned, in units of the squared input LSB
+0x0C    STATUS         W1C      0          bit 0 DONE, bit 1 PIVOT, bit 2 DROP
+0x10    IRQ_ENABLE     RW       0          bits 2:0, enable of the STATUS bits
+0x14    BUNDLE_COUNT   RO       0          bundles completed, wraps at 2\ :sup:`32`
+0x18    DROP_COUNT     RO       0          bits 15:0, frames discarded, stops at 65,535
+0x1C    COLUMN_STEP    RO       0          bits 7:0, longest column step of the last bundle
+0x20    BUNDLE_CYCLES  RO       0          bits 15:0, cycles of the last bundle
+0x24    EXPONENT       RO       0          bits 4:0, block exponent of the last bundle
+0x28    BUFFER_STATE   RO       0          bit 0 engine busy, bits 2:1 H SRAM full,
+                                           bits 4:3 weight SRAM full
+======= ============== ======== ========== ==================================================
+
+5.2 Fields
+----------
+
+- DONE is set when the last weight of a bundle is in its weight SRAM. PIVOT is
+  set when a pivot is clamped (block specification, section 2.5). DROP is set
+  when an input frame is discarded.
+- COLUMN_STEP is the longest interval, in core cycles, between two pivots of
+  successive column steps arriving at the sequencer in the last completed
+  bundle. The up path has the same latency from every tile, so this equals the
+  interval at the tiles' output ports.
+- BUNDLE_CYCLES counts core cycles from the start of a bundle's Gram phase to
+  its last weight written.
+- irq is high while any bit of STATUS AND IRQ_ENABLE is set.
+
+5.3 Accesses that meet
+----------------------
+
+The outcome where requests meet on one register or resource is listed below.
+
+============================================================ ============================================
+Case                                                         Outcome
+============================================================ ============================================
+STATUS bit set by an event in the cycle of a write of 1      the bit stays set, the event is not lost
+Write and read of one register in flight together            order is free, the read returns old or new
+NOISE_VAR written during a bundle                            the bundle keeps the value sampled at start
+ENABLE cleared during a bundle                               the bundle completes, no new one starts
+WSTRB with some bytes low                                    those bytes keep their value and clear nothing
+Input stream and engine                                      never on one H SRAM
+Engine and output stream                                     never on one weight SRAM
+============================================================ ============================================
+
+6 AXI4-Lite behaviour
+=====================
+
+The slave holds at most one write and one read. AW and W can arrive in either
+order or together. The write is performed once both have been taken, and B
+follows. A read is answered on R. Each request acts exactly once in the core
+domain. BRESP and RRESP are OKAY, except as stated in section 7.
+
+7 Resets
+========
+
+7.1 Effects
+-----------
+
+Each reset is synchronous to its own clock and active low. The effect of each
+reset alone is listed below.
+
+=========== =====================================================================================
+Reset       Effect
+=========== =====================================================================================
+core_rst_n  Clears every register of section 5, the sequencer and the bundle in flight, empties all
+            four SRAMs' bookkeeping, ends any weight bundle being sent and restarts input framing.
+            AWREADY, WREADY and ARREADY are low from the cycle in which the core reset reaches the
+            bus interface until it releases. A request that the bus interface holds and the core
+            has not acted on is answered once, with SLVERR and read data zero.
+axil_rst_n  Clears only the bus interface. Requests in flight are abandoned without a response.
+            Configuration, status, counters and the bundle in flight are kept.
+=========== =====================================================================================
+
+7.2 Minimum length and order
+----------------------------
+
+core_rst_n must be held low for at least 16 core_clk cycles and axil_rst_n for
+at least 4 axil_clk cycles. The two may be asserted and released in any order
+and may overlap. While either is asserted, and in the first cycle after it
+releases, the core side follows the bus interface's request state without
+acting on it, so no reset creates or repeats a request. The first request
+taken after both resets have released acts normally.
+
+7.3 Ports during reset
+----------------------
+
+While the core reset is asserted, s_axis_h_tready, m_axis_w_tvalid and irq are
+low, and the AXI4-Lite ready signals are low. While the bus reset is asserted,
+the AXI4-Lite ready and valid outputs are low.

@@ -1,0 +1,449 @@
+.. ===========================================================================
+.. specification.rst : Gavotte-MUD block specification
+.. ===========================================================================
+
+==============================
+Gavotte-MUD block specification
+==============================
+
+1 Design
+========
+
+Gavotte-MUD computes the uplink MU-MIMO MMSE weights
+W = (H\ :sup:`H` H + sI)\ :sup:`-1` H\ :sup:`H` for one 100 MHz carrier of a
+massive-MIMO base station. H is the 64-antenna by 16-layer channel of one
+bundle of two resource blocks and s is the noise variance held in a register.
+The block forms the Gram matrix, factors it by Cholesky (G = L L\ :sup:`H`) and
+finds W by forward and backward substitution. A bundle completes at least
+every 2,400 core cycles in a sustained workload, so the 137 bundles of a
+0.5 ms slot finish well within the slot.
+
+The block is built as sixteen identical hardened tiles (``gavotte_tile``) and
+a top level (``gavotte``) on ASAP7 at 1.0625 GHz in the SS corner (0.63 V,
+100 C). Tile k holds column k of G and of its factor L in registers, two
+complex multiply-accumulate lanes, the rank-1 update path, the early-diagonal
+unit and the links of the substitution chain. The top holds the sequencer,
+the inverse-square-root unit, the operand broadcast, the up path, the
+AXI4-Lite registers, the two streams and four 256 x 128 SRAMs.
+
+The ports, registers, stream formats and reset behaviour seen by a user are
+given in the Gavotte-MUD interface specification. This document defines the
+arithmetic, the operation of the engine, the interface between the tiles and
+the top, and the physical plan.
+
+2 Number formats and arithmetic
+===============================
+
+2.1 Formats
+-----------
+
+Every value is a signed two's-complement integer with an implied binary point,
+held as separate real (I) and imaginary (Q) parts. The formats are listed
+below.
+
+============================== ========= ====== ======================================
+Quantity                       Format    Bits   Range
+============================== ========= ====== ======================================
+Channel estimate H             Q1.15     16     [-1, 1)
+Gram accumulator A             integer   40     exact, never overflows
+Gram and factor entries G, C, L Q1.17    18     [-1, 1)
+Substitution values x, y, z, w Q3.15     18     [-4, 4)
+Inverse square root mantissa R Q2.16     18     unsigned, [0, 4)
+Inverse square root shift t    integer   4      0 to 8
+Block exponent e               integer   5      0 to 22
+Output weight                  Q3.13     16     [-4, 4)
+============================== ========= ====== ======================================
+
+The value of r = 1 / sqrt(d) is R x 2\ :sup:`t-16`. The true weight is the output
+weight times 2\ :sup:`-(e+15)`, where e is the block exponent sent with the
+bundle.
+
+2.2 Operators
+-------------
+
+Three operators define every rounding point.
+
+- rnd(x, n) for n >= 1 is floor((x + 2\ :sup:`n-1`) / 2\ :sup:`n`), which
+  rounds half up. rnd(x, 0) is x.
+- sat18(x) limits x to [-131072, 131071] and sat16(x) to [-32768, 32767].
+- scale(X, r) = sat18(rnd(X x R, 16 - t)), applied to the real and the
+  imaginary part separately. It multiplies a Q1.17 or Q3.15 value by r and
+  keeps its format.
+
+A complex product P = X Y has P.re = X.re Y.re - X.im Y.im and
+P.im = X.re Y.im + X.im Y.re, both exact. conj(X) negates X.im.
+
+2.3 Gram matrix
+---------------
+
+For each tile k and each entry i = 0 to 15 the 40-bit accumulator is
+
+    A[i][k] = (i = k ? s : 0) + sum over a = 0..63 of conj(H[a][i]) H[a][k]
+
+computed exactly. The noise variance s (32-bit unsigned) enters the diagonal
+before any rounding, so the block exponent and the rounding cover G + sI. Every
+tile keeps its full column, upper entries included. The largest real part is
+64 x 2\ :sup:`31` + 2\ :sup:`32` < 2\ :sup:`38`, so 40 bits never overflow.
+
+2.4 Block exponent
+------------------
+
+M is the bitwise OR of the sixteen diagonal real parts A[k][k].re (bits 38 to
+0, never negative). p is the position of the leading one of M, or -1 when M
+is zero. The block exponent is e = max(0, p - 16). Every entry of every
+column is then rounded to
+
+    C[i][k] = sat18(rnd(A[i][k], e))      (real and imaginary part)
+
+The largest diagonal lies in [2\ :sup:`16`, 2\ :sup:`17`] after rounding unless
+e = 0. Because G + sI is positive semidefinite, no entry exceeds the largest
+diagonal in magnitude, so the OR of the diagonals is enough.
+
+2.5 Inverse square root
+-----------------------
+
+The unit takes an 18-bit pivot D and returns (R, t).
+
+- If D <= 0 the pivot is clamped: R = 262143, t = 8 (the largest r that the
+  format holds), and the sticky status bit PIVOT is set.
+- Otherwise p\ :sub:`D` is the leading-one position of D (0 to 16),
+  t = (16 - p\ :sub:`D`) >> 1 and m = D x 4\ :sup:`t`, so m lies in
+  [2\ :sup:`15`, 2\ :sup:`17`).
+- j = m >> 9 (64 to 255) selects the seed T[j] from a 256-entry table.
+  T[j] = (floor(sqrt(floor(2\ :sup:`31` / (2j + 1)))) + 1) >> 1, an 11-bit
+  value close to 2\ :sup:`14` / sqrt(j + 0.5).
+- One Newton step follows: a = T x T, b = rnd(m x a, 21),
+  c = 3 x 2\ :sup:`16` - b, R = rnd(T x c, 11).
+
+Entries 0 to 63 of the table are never used. The table is generated by a
+script that is committed beside it. The accuracy script of the reference model
+measures the relative error of r over every pivot of its cases.
+
+2.6 Cholesky factorization
+--------------------------
+
+The factorization runs in column steps k = 0 to 15. Tile m holds C[i][m] for
+i = 0 to 15. The pivot of step 0 is D\ :sub:`0` = C[0][0].re. At step k, with
+r\ :sub:`k` = isqrt(D\ :sub:`k`):
+
+1. Tile k forms L[i][k] = scale(C[i][k], r\ :sub:`k`) for i = k+1 to 15,
+   stores them in place of C[i][k], keeps r\ :sub:`k` and sends the column to
+   the spine.
+2. Every tile m > k forms u\ :sub:`m` = scale(C[k][m], r\ :sub:`k`) from its
+   own upper entry. It stands for conj(L[m][k]).
+3. Tile k+1 forms its next pivot by the early formula, without waiting for
+   column k:
+
+   - q = sat18(rnd(C[k][k+1].re\ :sup:`2` + C[k][k+1].im\ :sup:`2`, 17))
+   - rr = rnd(R\ :sub:`k`\ :sup:`2`, 16)
+   - E = min(rnd(q x rr, 16 - 2t\ :sub:`k`), 2\ :sup:`18`)
+   - D\ :sub:`k+1` = sat18(C[k+1][k+1].re - E)
+
+   D\ :sub:`k+1` replaces the diagonal of tile k+1 and is sent to the spine.
+4. When L[i][k] reaches tile m > k, for i > k, the entry is updated:
+
+       C[i][m] = sat18(C[i][m] - rnd(L[i][k] u\ :sub:`m`, 17))
+
+   (complex product, real and imaginary part rounded separately). Tile k+1
+   skips i = k+1, its diagonal, which step 3 has replaced.
+
+All values of step 3 and step 4 are those before step k changes anything, so
+the result does not depend on the order in which a tile applies its updates.
+Step 15 only forms r\ :sub:`15`. Rounding half up breaks the conjugate symmetry
+of G slightly (+2.5 rounds to +3, -2.5 to -2), and the early formula may
+differ by one LSB from a pivot computed through L[k+1][k]. Both are part of the
+definition, so the reference model keeps both triangles as the tiles hold
+them.
+
+2.7 Forward and backward substitution
+-------------------------------------
+
+For each antenna a = 0 to 63 the right-hand side is b\ :sub:`i` = conj(H[a][i])
+in Q3.15, that is H[a][i].re and -H[a][i].im, both exact in 18 bits.
+
+Forward wave. Tile k receives x\ :sub:`i` for i = k to 15 (tile 0 receives
+b), forms y\ :sub:`k` = scale(x\ :sub:`k`, r\ :sub:`k`) and keeps it, and passes on
+
+    x'\ :sub:`i` = sat18(x\ :sub:`i` - rnd(L[i][k] y\ :sub:`k`, 17))     for i = k+1 to 15.
+
+Backward wave. Tile k receives w\ :sub:`j` for j = k+1 to 15 (tile 15 receives
+none) and forms
+
+    acc = sum over j of conj(L[j][k]) w\ :sub:`j`      (exact, 40 bits)
+    z = sat18(y\ :sub:`k` - rnd(acc, 17))
+    w\ :sub:`k` = scale(z, r\ :sub:`k`)
+
+Output. The top rounds each weight to 16 bits: sat16(rnd(w\ :sub:`k`, 2)) in
+real and imaginary part. W[k][a] is that value.
+
+2.8 Accuracy
+------------
+
+The reference model is bit-exact to the RTL. Its accuracy against
+floating-point MMSE is measured by the model's accuracy script on the cases in
+tests/cases and reported in the model's section of the verification plan. The
+formats saturate when a weight reaches 4 in Q3.13, which happens only for
+channels far weaker than s allows for. That is a limit of the formats, not a
+fault.
+
+3 Operation
+===========
+
+3.1 Bundle flow
+---------------
+
+The input stream writes each bundle of H into one of two H SRAMs while the
+engine works on the other. When an H SRAM holds a complete bundle, the engine
+is enabled (CONTROL.ENABLE) and a weight SRAM is free, the sequencer starts a
+bundle. The noise variance is sampled at that moment. The bundle runs through
+the phases below and leaves its weights in a weight SRAM, which the output
+stream then sends while the engine starts the next bundle.
+
+3.2 Phases and cycle budget
+---------------------------
+
+The phases of one bundle and their planned length at two lanes are listed
+below. Measured figures are in section 8.
+
+============================================ ========= ==========================================
+Phase                                        Cycles    Derivation
+============================================ ========= ==========================================
+Gram, look-ahead preamble and 64 rows        520       (1 + 64) rows x 16 products / 2 lanes
+Block exponent and rounding                  24        answer, leading one, broadcast, 8 rounding cycles
+Factorization, 16 column steps               384       16 x 24
+Substitution, 64 antennas                    1,024     64 x 32 products / 2 lanes at tile 0
+Substitution fill and drain                  360       forward and backward wave across 16 tiles
+Phase changes                                40
+Bundle interval                              2,352     limit 2,400
+============================================ ========= ==========================================
+
+3.3 Gram phase
+--------------
+
+The sequencer reads row a of H from the H SRAM and broadcasts it two values
+a cycle (slot g carries entries 2g and 2g+1). Each tile accumulates
+conj(H[a][i]) H[a][k] into entry i of its column. The tile's own element
+H[a][k] is needed before the row's first product, so the look-ahead field
+carries row a+1 in the same slots, and a preamble of eight cycles carries row
+0. Two SRAM reads a cycle pair (row a and row a+1 at the same word) keep the
+broadcast full.
+
+3.4 Block exponent and rounding
+-------------------------------
+
+After the last row the sequencer sends EXPONENT. Every tile drives the real
+part of its diagonal accumulator on the up path in the same cycle. The up path
+is an OR tree, so the spine receives M directly, finds its leading one and
+broadcasts e with ROUND. Each tile rounds its sixteen entries, two a cycle, and
+tile 0 then sends its diagonal as the first pivot.
+
+3.5 Column step
+---------------
+
+Column step k is a loop through the spine. The pivot D\ :sub:`k` leaves tile k,
+the inverse-square-root unit forms r\ :sub:`k`, the broadcast returns it, and
+tile k+1 forms D\ :sub:`k+1` from its own upper entry while tile k scales its
+column. The column goes up and back down on fields of its own, so it never
+queues behind a pivot. The loop is budgeted below. The column step is counted
+from one pivot leaving its tile's output register to the next pivot leaving
+its own. It must be 24 cycles or fewer.
+
+============================================================== ======
+Segment                                                        Cycles
+============================================================== ======
+Tile output register to the sequencer's up input register      3
+Inverse square root, to the broadcast output register          8
+Broadcast to the tile input registers                          3
+r\ :sup:`2`, product with q, subtract, saturate                5
+Output register of the next pivot                              1
+Reserve for placement                                          4
+Column step                                                    24
+============================================================== ======
+
+Column k leaves tile k within 4 cycles of FACTOR k, takes 3 cycles up, 1
+through the sequencer and 3 down, and each tile applies a column beat within
+6 cycles. The first beat carries L[k+1][k] and L[k+2][k], so tile k+2 updates
+C[k+1][k+2] and C[k+2][k+2], which it needs at step k+1, first. They are ready
+17 cycles after FACTOR k reaches the tiles, and FACTOR k+1 arrives 20 cycles
+after it, so the next step never waits for the column.
+
+3.6 Substitution
+----------------
+
+The sequencer reads H a second time and sends b for one antenna every 16
+cycles, one value a cycle, to tile 0. The forward wave runs down the chain of
+tiles and the backward wave runs back up, each on its own link direction and
+its own MAC lane, so at two lanes tile 0, which does 16 products per antenna in
+each wave, is busy in every cycle. Each tile keeps y\ :sub:`k` for the antennas
+in flight in a 32-entry buffer indexed by the low bits of the antenna number.
+
+A tile passes the backward wave on as a burst: it receives w\ :sub:`k+1` to
+w\ :sub:`15` in consecutive cycles, forms w\ :sub:`k`, and then sends
+w\ :sub:`k`, w\ :sub:`k+1`, ..., w\ :sub:`15` in consecutive cycles. Bursts of
+successive antennas are 16 cycles apart and at most 16 long, so they never
+overlap and one accumulator serves each tile. Tile 0's bursts carry one
+antenna's sixteen weights in layer order, which the top packs four to a word
+into the weight SRAM.
+
+4 Tile interface
+================
+
+4.1 Ports
+---------
+
+Every tile input goes straight into a register and every output comes from
+one, so paths between the levels are register to register with only wire and
+repeaters between. The tile's ports are listed below.
+
+======================= ====== ============ =====================================================
+Port                    Dir    Bits         Meaning
+======================= ====== ============ =====================================================
+core_clk                in     1            core clock
+core_rst_n              in     1            the spine's reset stage, registered again in the tile
+tile_index              in     4            strap, the column k that the tile holds
+link_reverse            in     1            strap, 0 when upstream is east, 1 when it is west
+bcast_cmd               in     3            control channel command
+bcast_step              in     4            column step k of FACTOR
+bcast_scalar            in     32           s, e or {t, R}
+bcast_op_kind           in     2            operand channel kind
+bcast_op_valid          in     LANES        lane valid
+bcast_op_index          in     4            entry index of lane 0, lane l carries index + l
+bcast_op_tag            in     6            row a, step k or antenna a
+bcast_op_data           in     36 LANES     complex values, lane l in bits 36l+35:36l
+bcast_ahead_data        in     32 LANES     look-ahead values of H, lane l in bits 32l+31:32l
+up_diag_valid           out    1            pivot valid
+up_diag                 out    18           pivot D
+up_col_valid            out    LANES        column lane valid
+up_col_index            out    4            entry index of lane 0
+up_col_data             out    36 LANES     column values, or the exponent word in bits 38:0
+up_exp_valid            out    1            up_col_data carries the diagonal accumulator
+west_in_*, east_in_*    in     1+4+6+36     link input: valid, index, tag (antenna), value
+west_out_*, east_out_*  out    1+4+6+36     link output
+scan_en                 in     1            scan shift enable
+scan_in                 in     2            scan chain inputs
+scan_out                out    2            scan chain outputs, tied low in the RTL
+======================= ====== ============ =====================================================
+
+A complex value on a 36-bit field holds the real part in bits 17:0 and the
+imaginary part in bits 35:18. A look-ahead value holds H.re in bits 15:0 and
+H.im in bits 31:16. Every tile drives zeros on the up path outside its own
+slot, because the spine ORs all sixteen.
+
+4.2 Control channel
+-------------------
+
+The control channel carries one command a cycle. A command reaches every tile
+in the same cycle.
+
+============ ===== ============================ =========================================================
+Command      Code  Scalar                       Tile action
+============ ===== ============================ =========================================================
+NOP          0
+GRAM_START   1     s                            clear the accumulators, set the diagonal's real part to s
+EXPONENT     2                                  once every accumulation is complete, drive up_exp_valid
+                                                with the diagonal's real part on up_col_data[38:0]
+ROUND        3     e in bits 4:0                round the column (section 2.4), then tile 0 sends D0
+FACTOR       4     R in bits 17:0, t in 21:18   column step ``bcast_step`` (section 2.6)
+SUBST        5                                  clear the substitution state before the first antenna
+============ ===== ============================ =========================================================
+
+4.3 Operand channel
+-------------------
+
+The operand channel carries up to LANES values a cycle, independent of the
+control channel.
+
+====== ===== ===================== ============================================================
+Kind   Code  Tag                   Data
+====== ===== ===================== ============================================================
+AHEAD  0     0                     look-ahead of row 0 only, no products
+GRAM   1     row a                 op_data lanes: H[a][index+l] sign-extended to 18 bits;
+                                   ahead lanes: H[a+1][index+l]
+COLUMN 2     step k                op_data lanes: L[index+l][k]
+SUBST  3     antenna a             lane 0 only: b\ :sub:`index` for tile 0
+====== ===== ===================== ============================================================
+
+4.4 Up path
+-----------
+
+A tile drives the pivot (up_diag) of step k+1 after FACTOR k when it is tile
+k+1, and D0 after ROUND when it is tile 0. It drives its column after FACTOR k
+when it is tile k, LANES values a cycle in ascending order of i. The spine
+forwards each column beat onto the operand channel as a COLUMN beat.
+
+4.5 Links
+---------
+
+The downstream neighbour of tile k is tile k+1. With link_reverse = 0 (upper
+row) downstream is west, with link_reverse = 1 (lower row) it is east. The
+forward wave leaves on the downstream output and the backward wave on the
+upstream output. Each value carries its entry index and the antenna number as
+tag. Tile 0 takes its forward input from SUBST beats and its upstream output
+carries the weights to the top. Tile 15 sends nothing downstream. The unused
+link inputs at the two ends of the chain are tied low at the top.
+
+4.6 Tile timing rules
+---------------------
+
+The top schedules the tiles by the fixed latencies below, and a tile must keep
+them. A latency is counted from the cycle in which a field is in the tile's
+input register.
+
+=============================================================== =========
+Rule                                                            Cycles
+=============================================================== =========
+GRAM beats accepted back to back                                1 a beat
+FACTOR k to D\ :sub:`k+1` in the output register                6 at most
+FACTOR k to the first column beat in the output register        4 at most
+COLUMN beat to its update being visible to step k+1             6 at most
+ROUND to D0 in the output register                              12 at most
+Latency of each wave through a tile                             fixed, not data dependent
+=============================================================== =========
+
+5 Memories and the spine
+========================
+
+The four SRAMs are the kit's fakeram_256x128 (single port, 16.72 um x 84 um,
+pins on one long edge on M4), each behind a wrapper. Two hold channel
+estimates and two hold weights, one bundle per macro. The input stream fills
+one H SRAM while the engine reads the other twice (Gram and substitution), and
+the output stream drains one weight SRAM while the engine fills the other. The
+kit ships only a typical timing view for this macro, so every timing figure
+that rests on it is an estimate. The IR-drop analysis takes 3 mW per SRAM.
+
+The sequencer, the inverse-square-root unit and the up-path end sit at the
+centre of the spine, so that the round trip to the farthest tile is the same
+on both sides. All broadcast fields leave the sequencer's output register and
+reach every tile in 3 cycles, through registers at the spine's quarter points.
+The up path is an OR tree with the same balanced depth. H data is read at the
+west end and brought to the sequencer in 2 cycles.
+
+6 Floorplan
+===========
+
+Section 6 is completed from the first synthesis (sizes, spine height, track
+count and die size).
+
+7 Clocks, resets and modes
+==========================
+
+Both clocks enter on the west edge. core_clk runs at 1.0625 GHz (941.176 ps).
+axil_clk is core_clk divided by 2 outside the block (1,882.353 ps), with rising
+edges aligned, so paths between the two are timed as ordinary synchronous
+paths. Both resets are synchronous and active low, so every register can use
+an ASAP7 scan flop, none of which has an asynchronous reset. The core reset is
+registered at the spine and again inside each tile. The functional mode runs
+both clocks as above. The scan shift mode runs both clock ports at 10 ns with
+scan_en held at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both
+modes.
+
+8 Test and Vt
+=============
+
+Scan uses ASAP7 SDFH flops, which have only QN, so chains invert. Each tile has
+two chains. The top has sixteen chains, and chain c runs through a share of the
+spine's core-domain registers and then through tile c's two chains. The
+AXI4-Lite domain's registers form one segment behind a lockup latch. Clock
+gates are ICG cells behind a wrapper with SE tied to scan_en. SLVT cells are at
+most 25% of the cells of every level, and after leakage recovery RVT cells are
+at least 30% of the cells of each tile and of the top.
