@@ -1,0 +1,10 @@
+# ============================================================================
+# setup.tcl : top, netlist and constraints for the floorplan
+# ============================================================================
+
+source [file dirname [info script]]/../lib.tcl
+
+read_views
+read_verilog $build/synth.v
+link_design gavotte
+read_constraints
