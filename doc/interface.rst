@@ -121,8 +121,8 @@ is high while beats are being dropped.
 The weights of a bundle are 16 layers by 64 antennas, 256 beats in the order
 of the channel estimates. Beat j = 4a + q carries W[4q+l][a] for l = 0 to 3,
 with the real part in bits 32l+15:32l and the imaginary part in bits
-32l+31:32l+16, both Q3.13. The true weight is the value times
-2\ :sup:`-(e+15)`.
+32l+31:32l+16, both 16-bit integers. With H counted in units of the input
+LSB, the weight is the integer times 2\ :sup:`-(e+15)`.
 
 4.2 Side band
 -------------

@@ -50,13 +50,13 @@ Gram and factor entries G, C, L Q1.17    18     [-1, 1)
 Substitution values x, y, z, w Q3.15     18     [-4, 4)
 Inverse square root mantissa R Q2.16     18     unsigned, [0, 4)
 Inverse square root shift t    integer   4      0 to 8
-Block exponent e               integer   5      0 to 22
+Block exponent e               integer   5      0 to 21
 Output weight                  Q3.13     16     [-4, 4)
 ============================== ========= ====== ======================================
 
-The value of r = 1 / sqrt(d) is R x 2\ :sup:`t-16`. The true weight is the output
-weight times 2\ :sup:`-(e+15)`, where e is the block exponent sent with the
-bundle.
+The value of r = 1 / sqrt(d) is R x 2\ :sup:`t-16`. With H and s counted in
+units of the input LSB, the weight is the 16-bit integer on the weight stream
+times 2\ :sup:`-(e+15)`, where e is the block exponent sent with the bundle.
 
 2.2 Operators
 -------------
@@ -150,10 +150,12 @@ r\ :sub:`k` = isqrt(D\ :sub:`k`):
 All values of step 3 and step 4 are those before step k changes anything, so
 the result does not depend on the order in which a tile applies its updates.
 Step 15 only forms r\ :sub:`15`. Rounding half up breaks the conjugate symmetry
-of G slightly (+2.5 rounds to +3, -2.5 to -2), and the early formula may
-differ by one LSB from a pivot computed through L[k+1][k]. Both are part of the
-definition, so the reference model keeps both triangles as the tiles hold
-them.
+of G slightly (+2.5 rounds to +3, -2.5 to -2), and the early formula differs
+from a pivot computed through L[k+1][k]. On random channels the difference is
+one LSB or none. With small pivots it grows, up to 28 LSB on the full-scale
+constant channel with the largest s. Both effects are part of the definition,
+so the reference model keeps both triangles as the tiles hold them. The
+diagonal's imaginary part is never read.
 
 2.7 Forward and backward substitution
 -------------------------------------
@@ -181,10 +183,13 @@ real and imaginary part. W[k][a] is that value.
 
 The reference model is bit-exact to the RTL. Its accuracy against
 floating-point MMSE is measured by the model's accuracy script on the cases in
-tests/cases and reported in the model's section of the verification plan. The
-formats saturate when a weight reaches 4 in Q3.13, which happens only for
-channels far weaker than s allows for. That is a limit of the formats, not a
-fault.
+tests/cases. On random full-scale channels the relative error of the weights
+is about 2 x 10\ :sup:`-4`, and the relative error of r is below
+3 x 10\ :sup:`-5` over every positive pivot. Weights of random full-scale
+channels peak at about half of the Q3.13 range, so the formats leave about 6 dB
+of headroom. A layer 12 dB stronger than the others drives the weights of the
+weak layers to saturation (case diag_tile0). That is a limit of the formats,
+not a fault.
 
 3 Operation
 ===========
