@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+-include tools/checks.mk
 
 SHELL   := /bin/bash
 THREADS := 8

@@ -20,8 +20,8 @@ every 2,400 core cycles in a sustained workload, so the 137 bundles of a
 
 The block is built as sixteen identical hardened tiles (``gavotte_tile``) and
 a top level (``gavotte``) on ASAP7 at 1.0625 GHz in the SS corner (0.63 V,
-100 C). Tile k holds column k of G and of its factor L in registers, two
-complex multiply-accumulate lanes, the rank-1 update path, the early-diagonal
+100 C). Tile k holds column k of G and of its factor L in registers, its
+complex multiply-accumulate lanes (one in this design, section 9), the rank-1 update path, the early-diagonal
 unit and the links of the substitution chain. The top holds the sequencer,
 the inverse-square-root unit, the operand broadcast, the up path, the
 AXI4-Lite registers, the two streams and four 256 x 128 SRAMs.
@@ -207,31 +207,36 @@ stream then sends while the engine starts the next bundle.
 3.2 Phases and cycle budget
 ---------------------------
 
-The phases of one bundle and their planned length at two lanes are listed
-below. Measured figures are in section 8.
+The number of complex MAC lanes per tile, LANES, is set in the design package
+(section 9 gives the choice). A value moves every S = 2 / LANES cycles in each
+wave of the substitution, and the Gram phase carries LANES values a cycle. The
+phases of one bundle and their planned length at one lane are listed below. At
+one lane a bundle covers four resource blocks with one 256-word H, so the
+interval per two resource blocks is half the bundle's. Measured figures are in
+section 9.
 
 ============================================ ========= ==========================================
 Phase                                        Cycles    Derivation
 ============================================ ========= ==========================================
-Gram, look-ahead preamble and 64 rows        520       (1 + 64) rows x 16 products / 2 lanes
-Block exponent and rounding                  24        answer, leading one, broadcast, 8 rounding cycles
+Gram, look-ahead preamble and 64 rows        1,040     (1 + 64) rows x 16 products / 1 lane
+Block exponent and rounding                  30        answer, leading one, broadcast, rounding
 Factorization, 16 column steps               384       16 x 24
-Substitution, 64 antennas                    1,024     64 x 32 products / 2 lanes at tile 0
-Substitution fill and drain                  360       forward and backward wave across 16 tiles
+Substitution, 64 antennas                    2,048     64 x 32 products / 1 lane at tile 0
+Substitution fill and drain                  480       forward and backward wave across 16 tiles
 Phase changes                                40
-Bundle interval                              2,352     limit 2,400
+Bundle of four resource blocks               4,022
+Interval per two resource blocks             2,011     limit 2,400
 ============================================ ========= ==========================================
 
 3.3 Gram phase
 --------------
 
-The sequencer reads row a of H from the H SRAM and broadcasts it two values
-a cycle (slot g carries entries 2g and 2g+1). Each tile accumulates
-conj(H[a][i]) H[a][k] into entry i of its column. The tile's own element
-H[a][k] is needed before the row's first product, so the look-ahead field
-carries row a+1 in the same slots, and a preamble of eight cycles carries row
-0. Two SRAM reads a cycle pair (row a and row a+1 at the same word) keep the
-broadcast full.
+The sequencer reads row a of H from the H SRAM and broadcasts it LANES values
+a cycle (slot g carries entries LANES g to LANES g + LANES - 1). Each tile
+accumulates conj(H[a][i]) H[a][k] into entry i of its column. The tile's own
+element H[a][k] is needed before the row's first product, so the look-ahead
+field carries row a+1 in the same slots, and a preamble of one row's slots
+carries row 0.
 
 3.4 Block exponent and rounding
 -------------------------------
@@ -239,8 +244,8 @@ broadcast full.
 After the last row the sequencer sends EXPONENT. Every tile drives the real
 part of its diagonal accumulator on the up path in the same cycle. The up path
 is an OR tree, so the spine receives M directly, finds its leading one and
-broadcasts e with ROUND. Each tile rounds its sixteen entries, two a cycle, and
-tile 0 then sends its diagonal as the first pivot.
+broadcasts e with ROUND. Each tile rounds its sixteen entries, entry 0 first,
+and tile 0 sends its diagonal as the first pivot as soon as it is rounded.
 
 3.5 Column step
 ---------------
@@ -267,25 +272,28 @@ Column step                                                    24
 
 Column k leaves tile k within 4 cycles of FACTOR k, takes 3 cycles up, 1
 through the sequencer and 3 down, and each tile applies a column beat within
-6 cycles. The first beat carries L[k+1][k] and L[k+2][k], so tile k+2 updates
-C[k+1][k+2] and C[k+2][k+2], which it needs at step k+1, first. They are ready
-17 cycles after FACTOR k reaches the tiles, and FACTOR k+1 arrives 20 cycles
-after it, so the next step never waits for the column.
+6 cycles. The column is sent in ascending order, LANES values a beat, so tile
+k+2 updates C[k+1][k+2] and C[k+2][k+2], which it needs at step k+1, first.
+At one lane they are ready 18 cycles after FACTOR k reaches the tiles, and
+FACTOR k+1 arrives 20 cycles after it, so the next step never waits for the
+column.
 
 3.6 Substitution
 ----------------
 
-The sequencer reads H a second time and sends b for one antenna every 16
-cycles, one value a cycle, to tile 0. The forward wave runs down the chain of
-tiles and the backward wave runs back up, each on its own link direction and
-its own MAC lane, so at two lanes tile 0, which does 16 products per antenna in
-each wave, is busy in every cycle. Each tile keeps y\ :sub:`k` for the antennas
-in flight in a 32-entry buffer indexed by the low bits of the antenna number.
+The sequencer reads H a second time and sends b for one antenna every 32 /
+LANES cycles, one value every S cycles, to tile 0. The forward wave runs down
+the chain of tiles and the backward wave runs back up, each on its own link
+direction. At one lane the lane serves the two waves on alternate cycles, and
+at two lanes each wave has a lane of its own, so tile 0, which does 16
+products per antenna in each wave, is busy in every cycle. Each tile keeps
+y\ :sub:`k` for the antennas in flight in a 32-entry buffer indexed by the low
+bits of the antenna number.
 
 A tile passes the backward wave on as a burst: it receives w\ :sub:`k+1` to
-w\ :sub:`15` in consecutive cycles, forms w\ :sub:`k`, and then sends
-w\ :sub:`k`, w\ :sub:`k+1`, ..., w\ :sub:`15` in consecutive cycles. Bursts of
-successive antennas are 16 cycles apart and at most 16 long, so they never
+w\ :sub:`15` one every S cycles, forms w\ :sub:`k`, and then sends
+w\ :sub:`k`, w\ :sub:`k+1`, ..., w\ :sub:`15` one every S cycles. Bursts of
+successive antennas are 16 S cycles apart and shorter than that, so they never
 overlap and one accumulator serves each tile. Tile 0's bursts carry one
 antenna's sixteen weights in layer order, which the top packs four to a word
 into the weight SRAM.

@@ -1,0 +1,30 @@
+.. ===========================================================================
+.. README.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+================
+Gavotte-MUD runs
+================
+
+1 Run table
+===========
+
+Each run that decided something has a record in this folder. Timing is at the
+SS corner with 5% OCV and 28 ps setup uncertainty, at 941.176 ps. The table
+below lists the runs in order.
+
+===== ============ ========== ============ ========= ========== ======== ======== ====== ================
+Run   Level        LANES      Stage        WNS (ps)  TNS (ns)   Hold     Overflow DRC    Cell area (um2)
+===== ============ ========== ============ ========= ========== ======== ======== ====== ================
+r01   both         2          synthesis    n/a       n/a        n/a      n/a      n/a    5,302 / 2,635
+r02   gavotte_tile 2          placement    -45.5     -10.72     +17.2    n/a      n/a    5,302 (synth)
+r02   gavotte      2          placement    -65.2     -2.42      +18.2    n/a      n/a    2,635 (synth)
+===== ============ ========== ============ ========= ========== ======== ======== ====== ================
+
+2 Records
+=========
+
+- r01-trial-synthesis.rst: first synthesis at two lanes and the choice of
+  LANES.
+- r02-first-placement.rst: both levels placed at two lanes, the top's
+  utilization and its timing misses.
