@@ -6,6 +6,7 @@
     "rtl/gavotte_axil_if.sv",
     "rtl/gavotte_bcast_pipe.sv",
     "rtl/gavotte_clock_gate.sv",
+    "rtl/gavotte_csa_tree.sv",
     "rtl/gavotte_h_pipe.sv",
     "rtl/gavotte_isqrt.sv",
     "rtl/gavotte_isqrt_table.sv",

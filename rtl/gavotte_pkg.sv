@@ -5,7 +5,7 @@
 package gavotte_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int LANES       = 2;     // complex MAC lanes per tile
+  localparam int LANES       = 1;     // complex MAC lanes per tile
   localparam int LAYERS      = 16;    // tiles, one column of G each
   localparam int ANTENNAS    = 64;
   localparam int WORDS       = 256;   // 128-bit words per bundle

@@ -1,0 +1,39 @@
+// ============================================================================
+// gavotte_h_pipe.sv : H read data from the west end to the sequencer
+// ============================================================================
+
+module gavotte_h_pipe (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   read_valid,
+  input  logic [255:0] read_data,        // SRAM 1 in bits 255:128
+  output logic         data_valid,
+  output logic [127:0] data
+);
+
+  logic         stage_valid_q;
+  logic [127:0] stage_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= 1'b0;
+      data_valid    <= 1'b0;
+    end else begin
+      stage_valid_q <= |read_valid;
+      data_valid    <= stage_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|read_valid) begin
+      stage_data_q <= read_valid[1] ? read_data[255:128] : read_data[127:0];
+    end
+    if (stage_valid_q) begin
+      data <= stage_data_q;
+    end
+  end
+
+  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_valid != 2'b11);
+
+endmodule
