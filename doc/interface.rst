@@ -239,6 +239,10 @@ taken after both resets have released acts normally.
 7.3 Ports during reset
 ----------------------
 
-While the core reset is asserted, s_axis_h_tready, m_axis_w_tvalid and irq are
-low, and the AXI4-Lite ready signals are low. While the bus reset is asserted,
-the AXI4-Lite ready and valid outputs are low.
+The resets are registered before they act. From at most three core cycles
+after core_rst_n is sampled low until it is sampled high again,
+s_axis_h_tready, m_axis_w_tvalid and irq are low, and so are the AXI4-Lite
+ready signals (at most three bus cycles there). s_axis_h_tready also stays low
+in the first cycle after the release. While the bus reset is asserted, the
+AXI4-Lite ready and valid outputs are low from at most two bus cycles after
+it is sampled.

@@ -328,7 +328,7 @@ up_diag_valid           out    1            pivot valid
 up_diag                 out    18           pivot D
 up_col_valid            out    LANES        column lane valid
 up_col_index            out    4            entry index of lane 0
-up_col_data             out    36 LANES     column values, or the exponent word in bits 38:0
+up_col_data             out    36 LANES     column values, or the exponent word (section 4.2)
 up_exp_valid            out    1            up_col_data carries the diagonal accumulator
 west_in_*, east_in_*    in     1+4+6+36     link input: valid, index, tag (antenna), value
 west_out_*, east_out_*  out    1+4+6+36     link output
@@ -354,11 +354,16 @@ Command      Code  Scalar                       Tile action
 NOP          0
 GRAM_START   1     s                            clear the accumulators, set the diagonal's real part to s
 EXPONENT     2                                  once every accumulation is complete, drive up_exp_valid
-                                                with the diagonal's real part on up_col_data[38:0]
+                                                with the diagonal's real part on up_col_data
 ROUND        3     e in bits 4:0                round the column (section 2.4), then tile 0 sends D0
 FACTOR       4     R in bits 17:0, t in 21:18   column step ``bcast_step`` (section 2.6)
 SUBST        5                                  clear the substitution state before the first antenna
 ============ ===== ============================ =========================================================
+
+The exponent word is the diagonal accumulator's real part, bits 38 down,
+as far as up_col_data reaches: bits 38:0 at two lanes, and bits 38:3 in
+up_col_data[35:0] at one lane. The spine adds the dropped bits back to the
+leading-one position. The exponent needs only bits 38:17, so nothing is lost.
 
 4.3 Operand channel
 -------------------
@@ -445,7 +450,10 @@ axil_clk is core_clk divided by 2 outside the block (1,882.353 ps), with rising
 edges aligned, so paths between the two are timed as ordinary synchronous
 paths. Both resets are synchronous and active low, so every register can use
 an ASAP7 scan flop, none of which has an asynchronous reset. The core reset is
-registered at the spine and again inside each tile. The functional mode runs
+registered at the west port, again in one register for each unit of the spine
+(and one for each quarter of the broadcast, which drives four tiles), and once
+more inside each tile. It therefore acts at most three cycles after the pin,
+well within its minimum length of 16 cycles. The functional mode runs
 both clocks as above. The scan shift mode runs both clock ports at 10 ns with
 scan_en held at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both
 modes.
@@ -460,3 +468,38 @@ AXI4-Lite domain's registers form one segment behind a lockup latch. Clock
 gates are ICG cells behind a wrapper with SE tied to scan_en. SLVT cells are at
 most 25% of the cells of every level, and after leakage recovery RVT cells are
 at least 30% of the cells of each tile and of the top.
+
+9 Size and throughput
+=====================
+
+9.1 Lane count
+--------------
+
+The trial synthesis at two lanes counted 37,701 cells per tile and 17,289 of
+the top's own, 620,505 in all against the planned 450,000. The lanes'
+multipliers and their pipelines are the only part of a tile that scales with
+LANES, and fewer lanes always bring the total down, so one lane is the setting
+nearest 450,000. LANES is set to 1. The counts at one lane are listed below.
+
+================ ======== ====== ============ ============
+Level            Cells    Flops  Cell area    Source
+                                 (um2)
+================ ======== ====== ============ ============
+gavotte_tile     24,893   5,070  3,742        synthesis
+gavotte (own)    16,391                       synthesis
+All levels       414,679                      16 tiles and the top
+================ ======== ====== ============ ============
+
+9.2 Throughput
+--------------
+
+The figures below were measured by the testbench's sustained workload at one
+lane (six bundles back to back).
+
+================================== ========= =========
+Figure                             Measured  Limit
+================================== ========= =========
+Bundle interval, four blocks       3,905     
+Interval per two resource blocks   1,952     2,400
+Column step                        20        24
+================================== ========= =========

@@ -34,7 +34,6 @@ module gavotte_stream_out
   // keep the stream at one word a cycle and the FIFO never overflows.
   localparam int CREDITS    = 5;
   localparam int FIFO_DEPTH = CREDITS;
-  localparam int BEAT_BITS  = 128 + 1 + 6;
 
   logic [1:0]          full_q;
   logic                head_q;
@@ -141,7 +140,8 @@ module gavotte_stream_out
   // m_axis_w_tready goes into taken_q alone. The pop that taken_q stands for
   // is applied in the next cycle, in which the port already reads through it
   // to the following slot, so no wide register waits on the port.
-  logic [BEAT_BITS-1:0] slot_q [2];
+  logic [127:0]         slot_data_q [2];
+  logic [6:0]           slot_side_q [2];
   logic [1:0]           slot_valid_q;
   logic                 port_slot_q;
   logic                 load_slot_q;
@@ -181,17 +181,29 @@ module gavotte_stream_out
     end
   end
 
+  // The side band has a reset, so tlast and tuser are known while tvalid is low.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (load && (load_slot_q == 1'(i))) begin
-        slot_q[i] <= {fifo_head, beat_q == 8'd255, beat_q == 8'd0, exponent_q[head_q]};
+      if (!rst_n) begin
+        slot_side_q[i] <= '0;
+      end else if (load && (load_slot_q == 1'(i))) begin
+        slot_side_q[i] <= {beat_q == 8'd255, beat_q == 8'd0, exponent_q[head_q]};
       end
     end
   end
 
-  assign bundle_sent = taken_q & slot_q[port_slot_q][6];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (load && (load_slot_q == 1'(i))) begin
+        slot_data_q[i] <= fifo_head;
+      end
+    end
+  end
 
-  assign {m_axis_w_tdata, m_axis_w_tlast, m_axis_w_tuser} = slot_q[port_slot];
+  assign bundle_sent = taken_q & slot_side_q[port_slot_q][6];
+
+  assign m_axis_w_tdata = slot_data_q[port_slot];
+  assign {m_axis_w_tlast, m_axis_w_tuser} = slot_side_q[port_slot];
   assign m_axis_w_tvalid = port_valid & port_rst_n;
 
   // ---------------------------------------------------------------- checks

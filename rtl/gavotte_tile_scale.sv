@@ -19,7 +19,7 @@ module gavotte_tile_scale #(
 );
 
   // ---------------------------------------------------------------- saturation
-  function automatic logic [17:0] saturate(input logic signed [37:0] x);
+  function automatic logic [17:0] saturate_scaled(input logic signed [37:0] x);
     if (x > 38'sd131071) begin
       return 18'h1ffff;
     end
@@ -124,6 +124,6 @@ module gavotte_tile_scale #(
   end
 
   // ---------------------------------------------------------------- shift and saturate
-  assign result = {saturate(sum_im >>> sum_shift), saturate(sum_re >>> sum_shift)};
+  assign result = {saturate_scaled(sum_im >>> sum_shift), saturate_scaled(sum_re >>> sum_shift)};
 
 endmodule
