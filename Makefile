@@ -1,9 +1,9 @@
 # ============================================================================
-# Makefile : synthesis, floorplan and placement of both levels
+# Makefile : synthesis and layout of both levels
 # ============================================================================
 
 include tools/tools.mk
--include tools/checks.mk
+include tools/checks.mk
 
 SHELL   := /bin/bash
 THREADS := 8
@@ -22,7 +22,7 @@ TILE := $(BUILD_ROOT)/gavotte_tile
 TOP  := $(BUILD_ROOT)/gavotte
 
 # ---------------------------------------------------------------- settings
-TILE_ASPECT   ?= 2.2
+TILE_ASPECT   ?= 2.1
 TILE_DENSITY  ?= 0.68
 TOP_DENSITY   ?= 0.62
 
@@ -47,8 +47,16 @@ TILE_ENV = BUILD=$(TILE) LEVEL=gavotte_tile SDC=constraints/gavotte_tile_func.sd
 TOP_ENV  = BUILD=$(TOP) LEVEL=gavotte SDC=constraints/gavotte_func.sdc TILE_VIEWS=$(TILE)/views \
            PLACE_DENSITY=$(TOP_DENSITY)
 
+# Stages behind the clock tree repair and report at both corners.
+BOTH_CORNERS := CORNERS="slow fast"
+
 TILE_SDC := $(wildcard constraints/gavotte_tile_*.sdc)
 TOP_SDC  := $(wildcard constraints/gavotte_func.sdc constraints/gavotte_shift.sdc constraints/gavotte_common.sdc)
+TILE_VIEW_FILES := $(TILE)/views/gavotte_tile.lef $(TILE)/views/gavotte_tile_ss.lib $(TILE)/views/gavotte_tile_ff.lib
+
+# A picture of a DEF, drawn by OpenROAD's viewer
+picture = mkdir -p $(dir $(3)) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(3) $(1) \
+          openroad -gui -no_splash scripts/layout_picture.tcl > $(basename $(3)).log 2>&1
 
 # ---------------------------------------------------------------- tile
 $(eval $(call hashed,$(TILE)/synth.hash,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(RTL_FILES)))
@@ -56,42 +64,91 @@ $(TILE)/synth.v: $(TILE)/synth.hash
 	$(call timed,$(TILE),synth,$(call synthesize,gavotte_tile,$(TILE),constraints/gavotte_tile_func.sdc,$(RTL_FILES)))
 	$(call timed,$(TILE),synth_counts,$(TILE_ENV) $(call layout,flow/synth_counts.tcl))
 
-$(eval $(call hashed,$(TILE)/floorplan.hash,$(TILE)/synth.v $(TILE_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte_tile/*.tcl),$(TILE_ASPECT)))
+$(eval $(call hashed,$(TILE)/floorplan.hash,$(TILE)/synth.v $(TILE_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte_tile/floorplan.tcl flow/gavotte_tile/setup.tcl flow/gavotte_tile/eco.tcl),$(TILE_ASPECT)))
 $(TILE)/floorplan.odb: $(TILE)/floorplan.hash
 	$(call timed,$(TILE),floorplan,$(TILE_ENV) $(call layout,flow/gavotte_tile/floorplan.tcl))
 
-$(eval $(call hashed,$(TILE)/place.hash,$(TILE)/floorplan.odb flow/gavotte_tile/place.tcl,$(TILE_DENSITY)))
+$(eval $(call hashed,$(TILE)/place.hash,$(TILE)/floorplan.odb flow/gavotte_tile/place.tcl flow/scan_stitch.tcl,$(TILE_DENSITY)))
 $(TILE)/placed.odb: $(TILE)/place.hash
 	$(call timed,$(TILE),place,$(TILE_ENV) $(call layout,flow/gavotte_tile/place.tcl))
 
-$(eval $(call hashed,$(TILE)/views.hash,$(TILE)/placed.odb flow/gavotte_tile/views.tcl))
-$(TILE)/views/gavotte_tile.lef: $(TILE)/views.hash
-	$(call timed,$(TILE),views,$(TILE_ENV) $(call layout,flow/gavotte_tile/views.tcl))
+$(TILE)/floorplan_sizes.txt: $(TILE)/floorplan.odb ;
+$(TILE)/scan_chains.txt: $(TILE)/placed.odb ;
+
+$(eval $(call hashed,$(TILE)/clock.hash,$(TILE)/placed.odb flow/gavotte_tile/clock.tcl))
+$(TILE)/clock.odb: $(TILE)/clock.hash
+	$(call timed,$(TILE),clock,$(TILE_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte_tile/clock.tcl))
+
+$(eval $(call hashed,$(TILE)/route.hash,$(TILE)/clock.odb flow/gavotte_tile/route.tcl))
+$(TILE)/final.odb: $(TILE)/route.hash
+	$(call timed,$(TILE),route,$(TILE_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte_tile/route.tcl))
+
+# Each corner's view comes from a session with that corner alone.
+$(eval $(call hashed,$(TILE)/views.hash,$(TILE)/final.odb flow/gavotte_tile/views.tcl))
+$(TILE_VIEW_FILES) &: $(TILE)/views.hash
+	$(call timed,$(TILE),views_ss,$(TILE_ENV) CORNERS=slow $(call layout,flow/gavotte_tile/views.tcl))
+	$(call timed,$(TILE),views_ff,$(TILE_ENV) CORNERS=fast $(call layout,flow/gavotte_tile/views.tcl))
+
+$(eval $(call hashed,$(TILE)/gds.hash,$(TILE)/final.odb flow/gds.tcl))
+$(TILE)/final.gds: $(TILE)/gds.hash
+	$(call timed,$(TILE),gds,$(TILE_ENV) $(call layout,flow/gds.tcl))
+
+$(TILE)/pictures/placed.png: $(TILE)/placed.odb scripts/layout_picture.tcl
+	$(call picture,$(TILE_ENV),$(TILE)/placed.def,$@)
+$(TILE)/pictures/final.png: $(TILE)/final.odb scripts/layout_picture.tcl
+	$(call picture,$(TILE_ENV),$(TILE)/final.def,$@)
 
 # ---------------------------------------------------------------- top
 $(eval $(call hashed,$(TOP)/synth.hash,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl,$(RTL_FILES)))
 $(TOP)/synth.v: $(TOP)/synth.hash
 	$(call timed,$(TOP),synth,$(call synthesize,gavotte,$(TOP),constraints/gavotte_func.sdc,$(RTL_FILES)))
 
-$(TOP)/synth_counts.txt: $(TOP)/synth.v $(TILE)/views/gavotte_tile.lef
+$(TOP)/synth_counts.txt: $(TOP)/synth.v $(TILE_VIEW_FILES)
 	$(call timed,$(TOP),synth_counts,$(TOP_ENV) $(call layout,flow/synth_counts.tcl))
 
-$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE)/views/gavotte_tile.lef $(TOP_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte/*.tcl)))
+$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE_VIEW_FILES) $(TILE)/floorplan_sizes.txt $(TOP_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte/floorplan.tcl flow/gavotte/setup.tcl flow/gavotte/eco.tcl)))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call timed,$(TOP),floorplan,$(TOP_ENV) $(call layout,flow/gavotte/floorplan.tcl))
 
-$(eval $(call hashed,$(TOP)/place.hash,$(TOP)/floorplan.odb flow/gavotte/place.tcl,$(TOP_DENSITY)))
+$(eval $(call hashed,$(TOP)/place.hash,$(TOP)/floorplan.odb $(TILE)/scan_chains.txt flow/gavotte/place.tcl flow/scan_stitch.tcl,$(TOP_DENSITY)))
 $(TOP)/placed.odb: $(TOP)/place.hash
 	$(call timed,$(TOP),place,$(TOP_ENV) $(call layout,flow/gavotte/place.tcl))
 
+$(eval $(call hashed,$(TOP)/clock.hash,$(TOP)/placed.odb flow/gavotte/clock.tcl))
+$(TOP)/clock.odb: $(TOP)/clock.hash
+	$(call timed,$(TOP),clock,$(TOP_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte/clock.tcl))
+
+$(eval $(call hashed,$(TOP)/route.hash,$(TOP)/clock.odb flow/gavotte/route.tcl))
+$(TOP)/final.odb: $(TOP)/route.hash
+	$(call timed,$(TOP),route,$(TOP_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte/route.tcl))
+
+# The top is streamed with empty tile cells, which the tile's GDS then fills.
+$(eval $(call hashed,$(TOP)/gds.hash,$(TOP)/final.odb $(TILE)/final.gds flow/gds.tcl scripts/merge_gds.py))
+$(TOP)/final.gds: $(TOP)/gds.hash
+	$(call timed,$(TOP),gds,$(TOP_ENV) $(call layout,flow/gds.tcl))
+	$(call timed,$(TOP),gds_merge,klayout -zz -rd top_gds=$(TOP)/streamed.gds -rd block_gds=$(TILE)/final.gds \
+	  -rd top_cell=gavotte -rd output=$@ -r scripts/merge_gds.py)
+
+$(TOP)/pictures/placed.png: $(TOP)/placed.odb scripts/layout_picture.tcl
+	$(call picture,$(TOP_ENV),$(TOP)/placed.def,$@)
+$(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
+	$(call picture,$(TOP_ENV),$(TOP)/final.def,$@)
+
 # ---------------------------------------------------------------- targets
-.PHONY: all tile top tile-synth top-synth check-floorplan test-checks ci-flow runtime versions FORCE
+.PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
+        check-floorplan test-checks ci-flow runtime versions FORCE
 
 all: tile top
-tile: $(TILE)/placed.odb $(TILE)/views/gavotte_tile.lef
+tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
 top: $(TOP)/placed.odb
 tile-synth: $(TILE)/synth.v
 top-synth: $(TOP)/synth_counts.txt
+tile-route: $(TILE)/final.odb
+top-route: $(TOP)/final.odb
+views: $(TILE_VIEW_FILES)
+gds: $(TILE)/final.gds $(TOP)/final.gds
+pictures: $(foreach level,$(TILE) $(TOP),$(level)/pictures/placed.png $(level)/pictures/final.png)
+layout: tile-route views top-route gds pictures
 
 check-floorplan: $(TILE)/placed.odb $(TOP)/placed.odb
 	$(TILE_ENV) CHECK_STAGE=floorplan $(call layout_check,scripts/check_floorplan.tcl)

@@ -7,25 +7,45 @@ set build    $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------- kit views
-proc read_views {{with_lef 1}} {
+# CORNERS names the corners of a stage: slow (SS 0.63 V 100 C), fast (FF) or
+# both. A session with one corner loads it without defining corners, so that
+# the views of a block come out with that corner alone.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+
+proc corner_libraries {corner} {
   global platform
-  set macros [expr {$::env(LEVEL) eq "gavotte"}]
+  set tag [dict get {slow SS fast FF} $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+  if {$::env(LEVEL) eq "gavotte"} {
+    # The SRAM has one typical view, which serves both corners.
+    lappend files $platform/lib/NLDM/fakeram_256x128.lib
+    lappend files $::env(TILE_VIEWS)/gavotte_tile_[dict get {slow ss fast ff} $corner].lib
+  }
+  return $files
+}
+
+proc read_views {{with_lef 1}} {
+  global platform corners
   if {$with_lef} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-    if {$macros} {
+    if {$::env(LEVEL) eq "gavotte"} {
       read_lef $platform/lef/fakeram_256x128.lef
       read_lef $::env(TILE_VIEWS)/gavotte_tile.lef
     }
   }
-  foreach vt {RVT LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [corner_libraries $corner] { read_liberty -corner $corner $file }
     }
-  }
-  if {$macros} {
-    read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-    read_liberty $::env(TILE_VIEWS)/gavotte_tile_ss.lib
+  } else {
+    foreach file [corner_libraries $corners] { read_liberty $file }
   }
 }
 
@@ -51,8 +71,20 @@ proc read_constraints {} {
   puts -nonewline $messages
   if {[regexp -line {^.*not found.*$} $messages line]} { error "a constraint matches nothing: $line" }
   unset_case_analysis [get_ports scan_en]
+  # scan_en changes only in shift mode, at a tenth of the core clock, so its
+  # setup paths are left out of repair at the functional period. Its hold
+  # paths and its buffer tree stay.
+  set_false_path -setup -from [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# Behind the tree the SDC is read again, so that the port budgets count from
+# the mean clock arrival of the built tree.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
 }
 
 # ---------------------------------------------------------------- stage checks
@@ -115,18 +147,34 @@ proc port_bits {patterns} {
 
 # ---------------------------------------------------------------- reports
 proc report_stage {name} {
-  global build
+  global build corners
   set report $build/${name}_timing.rpt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $report
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   set summary [open $build/${name}_summary.txt w]
-  puts $summary [format "%-16s %10.1f ps" setup_wns [worst_slack -max]]
-  puts $summary [format "%-16s %10.1f ps" setup_tns [total_negative_slack -max]]
-  puts $summary [format "%-16s %10.1f ps" hold_wns  [worst_slack -min]]
-  puts $summary [format "%-16s %10d"      instances [llength [[ord::get_db_block] getInsts]]]
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    puts $summary [format "%-22s %10.1f ps" ${corner}_setup_wns [worst_slack -max {*}$scene]]
+    puts $summary [format "%-22s %10.1f ps" ${corner}_setup_tns [total_negative_slack -max {*}$scene]]
+    puts $summary [format "%-22s %10.1f ps" ${corner}_hold_wns  [worst_slack -min {*}$scene]]
+    puts $summary [format "%-22s %10.1f ps" ${corner}_hold_tns  [total_negative_slack -min {*}$scene]]
+  }
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    incr cells
+    if {[string match *_SL $master]} { incr slvt }
+  }
+  puts $summary [format "%-22s %10d" instances [llength [[ord::get_db_block] getInsts]]]
+  puts $summary [format "%-22s %10d" cells $cells]
+  puts $summary [format "%-22s %10.1f %%" slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
   close $summary
+  puts [read [set channel [open $build/${name}_summary.txt]]]
+  close $channel
 }
 
 # Start, end, slack and cells on the worst paths, for the owners of the RTL.
@@ -146,4 +194,112 @@ proc report_paths {name limit} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $mark]
   }
   close $record
+}
+
+# Insertion delay and skew of every clock at each corner.
+proc report_clock_tree {name} {
+  global build corners
+  set report $build/${name}_tree.rpt
+  with_output_to_variable text {
+    foreach corner $corners {
+      set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+      puts "corner $corner"
+      report_clock_latency -digits 1 {*}$scene
+      report_clock_skew -setup -digits 1 {*}$scene
+      report_clock_skew -hold -digits 1 {*}$scene
+    }
+  }
+  set channel [open $report w]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+# ---------------------------------------------------------------- routing
+# Detailed routing starts only where the router judges the global routes
+# routable and timing at global route is within reach: ROUTE_WNS_LIMIT (ps)
+# bounds the setup slack at the slow corner. Overflow against the capacity
+# less the layer adjustment is recorded too, since the router may leave some
+# of it on edges that still have free tracks.
+proc gate_detailed_route {name} {
+  global build
+  set overflow 0
+  if {[file exists $build/global_route_congestion.rpt]} {
+    set channel [open $build/global_route_congestion.rpt]
+    foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] { incr overflow $tracks }
+    close $channel
+  }
+  set routable [check_routability -report_file $build/${name}_routability.rpt]
+  set summary [open $build/${name}_summary.txt a]
+  puts $summary [format "%-22s %10d" overflow_adjusted $overflow]
+  puts $summary [format "%-22s %10s" routable [expr {$routable ? "yes" : "no"}]]
+  close $summary
+  if {!$routable} { error "the global routes do not route clean: no detailed route" }
+
+  set limit [expr {[info exists ::env(ROUTE_WNS_LIMIT)] ? $::env(ROUTE_WNS_LIMIT) : -60}]
+  set scene [expr {[llength $::corners] > 1 ? [list -corner slow] : {}}]
+  set slack [worst_slack -max {*}$scene]
+  if {$slack < $limit} {
+    error [format "setup slack %.1f ps at global route is below %.1f ps: no detailed route" $slack $limit]
+  }
+}
+
+# Setup and hold on extracted wires at both corners, then the router's own
+# count of the markers that are left.
+proc finish_routed_stage {name hold_margin} {
+  global build platform
+  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin -repair_args -skip_vt_swap \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  set markers [finish_route]
+  global_connect
+  check_supplies
+  set antennas [check_antennas -report_file $build/${name}_antenna.rpt]
+  set wiring [check_wiring]
+  save_stage $name
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set_case_analysis 0 [get_ports scan_en]
+  report_stage $name
+  set summary [open $build/${name}_summary.txt a]
+  puts $summary [format "%-22s %10d" router_violations $markers]
+  puts $summary [format "%-22s %10d" antenna_violations $antennas]
+  puts $summary [format "%-22s %10d" wiring_faults $wiring]
+  close $summary
+}
+
+# ---------------------------------------------------------------- threshold mix
+# Repairs reach for SLVT cells first. Those with the most setup slack go back
+# to their LVT twin until SLVT cells are at most the given share of the cells;
+# none with less than keep (ps) of slack is touched.
+proc limit_slvt {share {keep 20}} {
+  set db [ord::get_db]
+  set cells 0
+  set slvt 0
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr cells
+    if {![regexp {^(.*)_SL$} $name -> stem]} continue
+    incr slvt
+    set twin [$db findMaster ${stem}_L]
+    if {$twin eq "NULL"} continue
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $value] && $value < $slack} { set slack $value }
+    }
+    if {$slack >= $keep} { lappend candidates [list $slack $inst $twin] }
+  }
+  set excess [expr {$slvt - int(floor($share * $cells))}]
+  set swapped 0
+  foreach item [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $excess} break
+    [lindex $item 1] swapMaster [lindex $item 2]
+    incr swapped
+  }
+  puts [format "SLVT cells: %d of %d before, %d moved to LVT" $slvt $cells $swapped]
+  return $swapped
 }

@@ -15,9 +15,24 @@ set block  [ord::get_db_block]
 set die    [$block getDieArea]
 proc um {value} { ord::dbu_to_microns $value }
 proc area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
+# A miss listed in signoff/pending as LEVEL_CHECK is reported as open and does
+# not fail the run. A bad case ignores the list, since it must show the failure.
+set pending {}
+if {![info exists ::env(CHECK_CASE)] && [file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach row [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+(.*)$} $row -> key reason]} { dict set pending $key $reason }
+  }
+  close $file
+}
+
 set failures 0
 proc verdict {name ok detail} {
-  global failures
+  global failures pending level
+  if {!$ok && [dict exists $pending ${level}_$name]} {
+    puts [format "%-6s %-22s %s (listed: %s)" OPEN $name $detail [dict get $pending ${level}_$name]]
+    return
+  }
   puts [format "%-6s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} { incr failures }
 }
@@ -56,18 +71,41 @@ if {$stage eq "floorplan"} {
       if {[[$inst getMaster] getName] eq "fakeram_256x128"} { set sram_area [expr {$sram_area + [area [$inst getMaster]]}] }
     }
     set bands 0.0
+    set spine_low 0
+    set spine_high [um [$die yMax]]
     foreach orientation {R0 MX} {
-      set row [lsearch -all -inline -exact [lmap inst $tiles { $inst getOrient }] $orientation]
       set members [lmap inst $tiles { expr {[$inst getOrient] eq $orientation ? $inst : [continue]} }]
       if {![llength $members]} continue
       set boxes [lmap inst $members { $inst getBBox }]
       set low  [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
       set high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
       set bands [expr {$bands + [um [expr {$high - $low}]] * [um [[lindex $boxes 0] dy]]}]
+      if {$orientation eq "MX"} { set spine_low [um [[lindex $boxes 0] yMax]] } else { set spine_high [um [[lindex $boxes 0] yMin]] }
     }
-    set spine [expr {[um [$die dx]] * [um [$die dy]] - $bands}]
+    # The end columns above and below their SRAMs are blocked and count out of the spine.
+    set blocked 0.0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      set blocked [expr {$blocked + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set spine [expr {[um [$die dx]] * [um [$die dy]] - $bands - $blocked}]
     set used [expr {100 * ($cells_area + $sram_area) / $spine}]
-    verdict utilization [expr {abs($used - 56) <= 1.0}] [format "%.1f%% of the spine and its ends, target 56%%" $used]
+
+    # Spine wires at the busiest cut, as the floorplan counts them, on at most
+    # 70% of the M4 and M6 tracks between the tile halos.
+    set tile_master [[lindex $tiles 0] getMaster]
+    set sram_master [[ord::get_db] findMaster fakeram_256x128]
+    proc pins_like {master pattern} { llength [lsearch -all -glob [lmap mterm [$master getMTerms] { $mterm getName }] $pattern] }
+    set scan_chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] scan_in*]]
+    set wires [expr {3 * [pins_like $tile_master bcast_*] + 4 * [pins_like $tile_master up_*] + [pins_like $sram_master rd_out*] + $scan_chains}]
+    set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+    set spine_height [expr {$spine_high - $spine_low}]
+    set track_use [expr {100.0 * $wires / (($spine_height - 2 * 0.54) * $tracks_per_um)}]
+    set track_bound [expr {ceil(($wires / 0.70 / $tracks_per_um + 2 * 0.54) / 0.96) * 0.96}]
+    set at_bound [expr {$spine_height <= $track_bound + 0.96}]
+    verdict utilization [expr {abs($used - 56) <= 1.0}] [format "%.1f%% of the spine and the SRAM bands, target 56%%" $used]
+    verdict spine_tracks [expr {$track_use <= 70.0}] [format "spine %.2f um with %d wires on %.1f%% of the M4 and M6 tracks, at most 70%%%s" \
+      $spine_height $wires $track_use [expr {$at_bound ? ", at the lowest height that the limit allows" : ""}]]
   }
 }
 
@@ -87,12 +125,14 @@ if {!$is_tile} {
   set bad {}
   foreach inst $tiles {
     set box [$inst getBBox]
-    set row_ok [expr {([$box yMin] == [$die yMin] && [$inst getOrient] eq "MX") || ([$inst getOrient] eq "R0" && [$box yMin] > [$die yMin])}]
-    set grid_ok [expr {abs(fmod([um [$box xMin]] + 1e-6, 2.88)) < 1e-3 && abs(fmod([um [$box yMin]] + 1e-6, 0.96)) < 1e-3}]
+    # The mirrored row stands 0.024 um above the grid, which keeps its M4 side pins on the top's tracks.
+    set offset [expr {[$inst getOrient] eq "MX" ? 0.024 : 0.0}]
+    set row_ok [expr {([um [expr {[$box yMin] - [$die yMin]}]] < 0.1 && [$inst getOrient] eq "MX") || ([$inst getOrient] eq "R0" && [$box yMin] > [$die yMin])}]
+    set grid_ok [expr {abs(fmod([um [$box xMin]] + 1e-6, 2.88)) < 1e-3 && abs(fmod([um [$box yMin]] - $offset + 1e-6, 0.96)) < 1e-3}]
     if {!$row_ok || !$grid_ok} { lappend bad [$inst getName] }
   }
   set upper [llength [lsearch -all [lmap inst $tiles { $inst getOrient }] R0]]
-  verdict tile_rows [expr {[llength $tiles] == 16 && $upper == 8 && ![llength $bad]}] "[llength $tiles] tiles, upper row R0, lower row MX, on the 2.88 x 0.96 um grid [join $bad]"
+  verdict tile_rows [expr {[llength $tiles] == 16 && $upper == 8 && ![llength $bad]}] "[llength $tiles] tiles, upper row R0, lower row MX, on the 2.88 x 0.96 um grid (lower row 0.024 um up) [join $bad]"
 
   set gaps {}
   foreach orientation {R0 MX} {

@@ -19,12 +19,6 @@ set tap_master    TAPCELL_ASAP7_75t_R
 set tap_pitch     25
 set weight_sram   {wbuf|weight|wmem}
 
-# Spine wires: broadcast and up path, then registers, configuration, clock,
-# reset and scan. They may take at most 70% of the M4 and M6 tracks.
-set spine_wires   440
-set track_share   0.70
-set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
-
 # Beside each SRAM's pins: a register for every pin and about five hold
 # buffers for every input pin, at half density.
 set hold_buffers  5
@@ -65,6 +59,29 @@ if {[llength $channel_srams] != 2 || [llength $weight_srams] != 2} {
 set channel_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $channel_srams]
 set weight_srams  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $weight_srams]
 
+proc master_area {master} { expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]} }
+proc pin_count {master pattern} {
+  llength [lsearch -all -inline -glob [lmap mterm [$master getMTerms] { $mterm getName }] $pattern]
+}
+
+# ---------------------------------------------------------------- spine wires
+# The busiest cut of the central spine lies between a quarter register stage
+# and the centre. It carries the broadcast from the sequencer to the quarter
+# stages and from the two quarter stages of that half to the tiles of the
+# upper and the lower row (three broadcast buses), four up-path buses (two
+# tiles into their quarter OR stage, two quarter stages into the root) and
+# the H data from the west end to the sequencer, and one wire for each scan
+# chain. Beside a tile row the top has no horizontal layer, so all of them
+# run on M4 and M6 in the spine.
+set broadcast_wires [pin_count $tile_master bcast_*]
+set up_wires        [pin_count $tile_master up_*]
+set h_wires         [pin_count $sram_master rd_out*]
+set scan_wires      [llength [get_ports scan_in*]]
+set spine_wires     [expr {3 * $broadcast_wires + 4 * $up_wires + $h_wires + $scan_wires}]
+set track_share     0.70
+set tracks_per_um   [expr {1 / 0.048 + 1 / 0.064}]
+set spine_min       [expr {ceil(($spine_wires / $track_share / $tracks_per_um + 2 * $tile_halo_y) / $grid_y) * $grid_y}]
+
 # ---------------------------------------------------------------- sizes
 # The tile is one channel short of a multiple of the x grid (see the tile's
 # floorplan), so the tiles stand on the grid with a 2.16 um channel between.
@@ -72,6 +89,9 @@ set pitch_x     [expr {ceil($tile_width / $grid_x) * $grid_x}]
 set channel     [expr {$pitch_x - $tile_width}]
 set array_width [expr {8 * $pitch_x - $channel}]
 
+# Each end column holds two upright SRAMs, one above and one below the spine,
+# and a strip of rows beside their pins. Rows stand only beside the SRAMs:
+# the end column above the upper and below the lower SRAM is blocked.
 set input_pins 0
 set signal_pins 0
 foreach mterm [$sram_master getMTerms] {
@@ -81,43 +101,70 @@ foreach mterm [$sram_master getMTerms] {
 }
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set flop   [$db findMaster SDFHx1_ASAP7_75t_R]
-proc master_area {master} { expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]} }
 set strip_area  [expr {2 * ($input_pins * $hold_buffers * [master_area $buffer] + $signal_pins * [master_area $flop]) / $strip_density}]
 set strip_width [expr {max(4.0, $strip_area / (2 * $sram_height))}]
-set end_west    [expr {ceil(($edge_margin + $sram_width + 2 * $sram_halo + $strip_width) / $grid_x) * $grid_x}]
 set end_min     [expr {$edge_margin + $sram_width + 2 * $sram_halo + $strip_width}]
+set end_west    [expr {ceil($end_min / $grid_x) * $grid_x}]
+set end_east    [expr {ceil($end_min / 0.054) * 0.054}]
+set sram_band   [expr {$sram_height + 2 * $sram_halo}]
 
 set sram_area   [expr {4 * [master_area $sram_master]}]
 set tap_area    [master_area [$db findMaster $tap_master]]
-set spine_min   [expr {$spine_wires / $track_share / $tracks_per_um + 2 * $tile_halo_y}]
 
-# Spine height from the utilization with equal ends, on the y grid, then the
-# east end trimmed so that the utilization comes out exact.
-set taps 0
+# The spine is as low as its wires allow. It grows only if the utilization
+# would otherwise rise above the target.
+set spine $spine_min
 for {set pass 0} {$pass < 4} {incr pass} {
-  set needed  [expr {($cell_area + $sram_area + $taps * $tap_area) / $utilization}]
-  set spine   [expr {ceil(max($spine_min, ($needed - 4 * $end_west * $tile_height) / ($array_width + 2 * $end_west)) / $grid_y) * $grid_y}]
-  set height  [expr {2 * $tile_height + $spine}]
-  set end_east [expr {max($end_min, ($needed - $array_width * $spine - $end_west * $height) / $height)}]
-  set width   [expr {$end_west + $array_width + $end_east}]
-  set spine_area [expr {$array_width * $spine + ($end_west + $end_east) * $height}]
-  set taps    [expr {round($spine / 0.27) * (ceil($array_width / $tap_pitch) + 2) \
-                     + round($height / 0.27) * (ceil($end_west / $tap_pitch) + ceil($end_east / $tap_pitch) + 4)}]
+  set end_height [expr {$spine + 2 * $sram_band}]
+  set taps [expr {round($spine / 0.27) * (ceil($array_width / $tap_pitch) + 2) \
+                  + round(2 * $sram_band / 0.27) * (ceil($end_west / $tap_pitch) + ceil($end_east / $tap_pitch) + 4)}]
+  set used [expr {$cell_area + $sram_area + $taps * $tap_area}]
+  set ends [expr {($end_west + $end_east) * 2 * $sram_band}]
+  set spine_util [expr {ceil(max(0, ($used / $utilization - $ends) / ($array_width + $end_west + $end_east)) / $grid_y) * $grid_y}]
+  set spine [expr {max($spine_min, $spine_util)}]
 }
-set width  [expr {round($width / 0.054) * 0.054}]
-set height [expr {ceil($height / 0.54) * 0.54}]
+set height [expr {ceil((2 * $tile_height + $spine) / 0.54) * 0.54}]
+set width  [expr {round(($end_west + $array_width + $end_east) / 0.054) * 0.054}]
+if {$tile_height < $sram_band} {
+  error "a tile of [format %.2f $tile_height] um is too short for an upright SRAM beside it"
+}
 
 # ---------------------------------------------------------------- die and rows
-# Rows cover the die; the tiles with their halos cut them away, so that rows
-# stay only in the spine and in the two ends.
+# Rows cover only the band of the spine and the SRAMs. The tiles with their
+# halos then cut them away, so that rows stay in the spine and beside the SRAMs.
+set rows_bottom [expr {floor(($tile_height - $sram_band) / 0.54) * 0.54}]
+set rows_top    [expr {$rows_bottom + floor(($tile_height + $spine + $sram_band - $rows_bottom) / 0.27) * 0.27}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [ord::microns_to_dbu $rows_bottom] || [$box yMax] > [ord::microns_to_dbu $rows_top]} { odb::dbRow_destroy $row }
+}
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The end columns above and below their SRAMs take no cells and no wires.
+# The wiring blockage stops a row height short of the rows, so that the
+# supply vias of the outer rows stay clear of it.
+set tech [[ord::get_db] getTech]
+set blocked_area 0.0
+foreach {x0 x1} [list 0 $end_west [expr {$width - $end_east}] $width] {
+  foreach {y0 y1 low high} [list 0 $rows_bottom 0 [expr {$rows_bottom - 0.54}] $rows_top $height [expr {$rows_top + 0.54}] $height] {
+    set box [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+    odb::dbBlockage_create $block {*}$box
+    set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
+    set box [lmap value [list $x0 $low $x1 $high] { ord::microns_to_dbu $value }]
+    foreach layer {M1 M2 M3 M4 M5 M6} { odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box }
+  }
+}
 
 # ---------------------------------------------------------------- tiles
 # Snake order: tile 0 at the east end of the upper row, tiles 0 to 7 run west,
 # tiles 8 to 15 run east along the lower row. The upper row stands as drawn with
 # its spine edge to the south, the lower row is mirrored (MX).
+# The lower row stands 0.024 um above the grid. Mirrored, a tile's M4 side
+# pins would fall half a track off the top's M4 tracks, and this offset puts
+# them back on.
+set mirror_offset 0.024
 set upper_y [expr {$tile_height + $spine}]
 dict for {index inst} $tiles {
   if {$index < 8} {
@@ -126,7 +173,7 @@ dict for {index inst} $tiles {
     set orientation R0
   } else {
     set column [expr {$index - 8}]
-    set location [list [expr {$end_west + $column * $pitch_x}] 0]
+    set location [list [expr {$end_west + $column * $pitch_x}] $mirror_offset]
     set orientation MX
   }
   place_macro -macro_name [$inst getName] -location $location -orientation $orientation -exact
@@ -137,9 +184,6 @@ dict for {index inst} $tiles {
 # Upright in the ends, one above and one below the spine, pins towards the logic:
 # the channel-estimate SRAMs at the west end (MY, pins east), the weight SRAMs at
 # the east end (R0, pins west). ASAP7 allows no R90 or R270.
-if {$tile_height < $sram_height + 2 * $sram_halo} {
-  error "a tile of [format %.2f $tile_height] um is too short for an upright SRAM beside it"
-}
 set above [expr {round(($tile_height + $spine + $sram_halo) / 0.048) * 0.048}]
 set below [expr {round(($tile_height - $sram_halo - $sram_height) / 0.048) * 0.048}]
 set west_x [expr {round($edge_margin / 0.144) * 0.144}]
@@ -183,7 +227,7 @@ tapcell -distance $tap_pitch -tapcell_master $tap_master -endcap_master $tap_mas
 # ---------------------------------------------------------------- power grid
 # Rails in the spine, M7 straps over everything, M8 and M9 straps above, and
 # supply pins on M9 for the bumps. The tiles are joined from M7 to their M6
-# straps, the SRAMs by M5 straps over their M4 pins.
+# straps, the SRAMs by M5 and M6 straps over their M4 pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -204,38 +248,73 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells gavotte_tile -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE -halo [list $tile_halo_x $tile_halo_y]
+# No halo here: the core grid's M7 straps must run on over the SRAMs, because
+# the SRAMs' own M5 straps reach the grid only through them.
+define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
 # ---------------------------------------------------------------- record
 set taps_placed [llength [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getName }] $tap_master]]
 set used [expr {$cell_area + $sram_area + $taps_placed * $tap_area}]
-set record [open $build/floorplan_sizes.txt w]
-puts $record [format "%-28s %12.3f" die_width_um        $width]
-puts $record [format "%-28s %12.3f" die_height_um       $height]
-puts $record [format "%-28s %12.3f" aspect_ratio        [expr {$width / $height}]]
-puts $record [format "%-28s %12.3f" tile_width_um       $tile_width]
-puts $record [format "%-28s %12.3f" tile_height_um      $tile_height]
-puts $record [format "%-28s %12.3f" tile_channel_um     $channel]
-puts $record [format "%-28s %12.3f" array_width_um      $array_width]
-puts $record [format "%-28s %12.3f" spine_height_um     $spine]
-puts $record [format "%-28s %12.3f" spine_height_min_um $spine_min]
-puts $record [format "%-28s %12.3f" end_west_um         $end_west]
-puts $record [format "%-28s %12.3f" end_east_um         $end_east]
-puts $record [format "%-28s %12.3f" end_min_um          $end_min]
-puts $record [format "%-28s %12.3f" strip_width_um      $strip_width]
-puts $record [format "%-28s %12.3f" cell_area_um2       $cell_area]
-puts $record [format "%-28s %12.3f" sram_area_um2       $sram_area]
-puts $record [format "%-28s %12d"   taps                $taps_placed]
-puts $record [format "%-28s %12.3f" spine_area_um2      $spine_area]
-puts $record [format "%-28s %12.1f" utilization_pct     [expr {100 * $used / $spine_area}]]
 set free_height [expr {$spine - 2 * $tile_halo_y}]
-puts $record [format "%-28s %12.1f" spine_tracks_m4_m6  [expr {$free_height * $tracks_per_um}]]
-puts $record [format "%-28s %12.1f" spine_track_use_pct [expr {100 * $spine_wires / ($free_height * $tracks_per_um)}]]
+set tracks [expr {$free_height * $tracks_per_um}]
+set tile_sizes [file dirname $::env(TILE_VIEWS)]/floorplan_sizes.txt
+
+set record [open $build/floorplan_sizes.txt w]
+proc line {name value unit derivation} {
+  upvar record record
+  puts $record [format "%-22s %12s %-4s %s" $name $value $unit $derivation]
+}
+puts $record "# floorplan_sizes.txt : sizes of both floorplans, written by flow/gavotte/floorplan.tcl"
+puts $record ""
+puts $record "1 Tile"
+if {[file exists $tile_sizes]} {
+  set sizes_file [open $tile_sizes]
+  foreach text [split [string trim [read $sizes_file]] "\n"] { if {![string match #* $text]} { puts $record $text } }
+  close $sizes_file
+}
+puts $record ""
+puts $record "2 Spine wires"
+line broadcast_wires $broadcast_wires "" "bcast_* ports of the tile"
+line up_wires $up_wires "" "up_* ports of the tile"
+line h_wires $h_wires "" "read data of one H SRAM word, west end to the sequencer"
+line scan_wires $scan_wires "" "one for each scan chain"
+line spine_wires $spine_wires "" "3 x $broadcast_wires + 4 x $up_wires + $h_wires + $scan_wires at the busiest cut"
+line tracks_per_um [format %.2f $tracks_per_um] /um "M4 at 0.048 um plus M6 at 0.064 um"
+line spine_tracks [format %.0f $tracks] "" [format "(%.2f - 2 x %.2f) um x %.2f /um, outside the tile halos" $spine $tile_halo_y $tracks_per_um]
+line spine_track_use [format %.1f [expr {100.0 * $spine_wires / $tracks}]] % "at most [format %.0f [expr {100 * $track_share}]] %"
+puts $record ""
+puts $record "3 Top"
+line tile_pitch [format %.3f $pitch_x] um "tile width [format %.3f $tile_width] um rounded up to the $grid_x um grid"
+line tile_channel [format %.3f $channel] um "pitch less tile width, at most 10 um"
+line array_width [format %.3f $array_width] um "8 x [format %.3f $pitch_x] - [format %.3f $channel]"
+line spine_height_min [format %.3f $spine_min] um [format "%d / %.2f / %.2f /um + 2 x %.2f, up to the %.2f um grid" $spine_wires $track_share $tracks_per_um $tile_halo_y $grid_y]
+line spine_height [format %.3f $spine] um "the larger of spine_height_min and the height for [expr {round(100 * $utilization)}] % utilization"
+line strip_width [format %.3f $strip_width] um [format "(%d pins x SDFHx1 + %d inputs x %d BUFx2) x 2 SRAMs / %.1f density / 2 SRAM heights = %.2f, at least 4" \
+  $signal_pins $input_pins $hold_buffers $strip_density [expr {$strip_area / (2 * $sram_height)}]]
+line end_min [format %.3f $end_min] um [format "%.2f margin + %.2f SRAM + 2 x %.2f halo + %.2f strip" $edge_margin $sram_width $sram_halo $strip_width]
+line end_west [format %.3f $end_west] um "end_min up to the $grid_x um grid, so that the tiles stand on it"
+line end_east [format %.3f $end_east] um "end_min up to the 0.054 um site"
+line end_rows_height [format %.3f [expr {$spine + 2 * $sram_band}]] um [format "spine + 2 x (%.2f SRAM + 2 x %.2f halo)" $sram_height $sram_halo]
+line die_width [format %.3f $width] um "end_west + array_width + end_east"
+line die_height [format %.3f $height] um [format "2 x %.3f tile + %.3f spine" $tile_height $spine]
+line aspect_ratio [format %.3f [expr {$width / $height}]] "" "width / height, about 2"
+puts $record ""
+puts $record "4 Top utilization"
+line cell_area [format %.1f $cell_area] um2 "top's own standard cells of the synthesized netlist"
+line taps $taps_placed "" "TAPCELL_ASAP7_75t_R, [format %.3f $tap_area] um2 each, every $tap_pitch um"
+line sram_area [format %.1f $sram_area] um2 "4 x fakeram_256x128"
+set spine_area [expr {$width * $height - 2 * $array_width * $tile_height - $blocked_area}]
+line spine_area [format %.1f $spine_area] um2 "die area less the two tile rows and the blocked end columns"
+line utilization [format %.1f [expr {100 * $used / $spine_area}]] % "(cells + taps + SRAMs) / spine area, target [expr {round(100 * $utilization)}] %"
+line spine_for_target [format %.3f $spine_util] um "spine height that would give [expr {round(100 * $utilization)}] %"
+line wires_for_target [expr {max(0, int(($spine_util - 2 * $tile_halo_y) * $tracks_per_um * $track_share))}] "" "wires that such a spine could carry at the busiest cut"
 close $record
 
 source [file dirname [info script]]/eco.tcl

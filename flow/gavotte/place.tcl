@@ -9,16 +9,20 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL*}
 
-# ---------------------------------------------------------------- ports
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ---------------------------------------------------------------- scan chains
+source [file dirname [info script]]/../scan_stitch.tcl
+
+# ---------------------------------------------------------------- ports
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 save_stage global
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
+limit_slvt 0.20
 
 # ---------------------------------------------------------------- legal placement
 detailed_placement
@@ -27,9 +31,47 @@ check_placement -verbose
 
 global_connect
 check_supplies
-# scan_out comes from the tiles' scan outputs, which stay tied low until the
-# chains are stitched, so the tile's view has no arc to them yet.
+# scan_out is a false path in functional mode, so it has no check there.
 check_constrained {scan_out*}
+
+# ---------------------------------------------------------------- spine wires, measured
+# Signal nets with pins on both sides of a vertical cut, at a quarter, half
+# and three quarters of each tile column, against the count that sized the
+# spine. Cuts in the channels would also catch the links between neighbouring
+# tiles, which cross there beside the tiles, and the end columns have rows
+# beside their SRAMs to carry wires as well.
+set block [ord::get_db_block]
+set cuts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gavotte_tile" && [$inst getOrient] eq "R0"} {
+    set box [$inst getBBox]
+    foreach share {0.25 0.5 0.75} { lappend cuts [expr {[$box xMin] + round($share * [$box dx])}] }
+  }
+}
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] { lappend xs [[$bpin getBBox] xMin] }
+  }
+  if {[llength $xs] > 1} { lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] }
+}
+set busiest 0
+set busiest_x 0
+foreach position [lsort -integer $cuts] {
+  set count 0
+  foreach span $spans { if {[lindex $span 0] < $position && [lindex $span 1] > $position} { incr count } }
+  if {$count > $busiest} { set busiest $count; set busiest_x [ord::dbu_to_microns $position] }
+}
+set record [open $build/spine_cut.txt w]
+puts $record "# spine_cut.txt : busiest cut of the placed spine, written by flow/gavotte/place.tcl"
+puts $record [format "%-22s %12d %-4s %s" busiest_cut $busiest "" "signal nets across x = [format %.0f $busiest_x] um"]
+close $record
 
 # Timing is reported as in functional mode, with scan_en held at 0 again.
 set_case_analysis 0 [get_ports scan_en]

@@ -92,13 +92,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
 # ---------------------------------------------------------------- record
+set taps_placed [llength [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getName }] $tap_master]]
 set record [open $build/floorplan_sizes.txt w]
-puts $record [format "%-20s %12.3f" cell_area_um2  $cell_area]
-puts $record [format "%-20s %12d"   taps           [llength [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getName }] $tap_master]]]
-puts $record [format "%-20s %12.3f" die_width_um   $die_width]
-puts $record [format "%-20s %12.3f" die_height_um  $die_height]
-puts $record [format "%-20s %12.3f" core_width_um  $core_width]
-puts $record [format "%-20s %12.3f" core_height_um $core_height]
+proc line {name value unit derivation} {
+  upvar record record
+  puts $record [format "%-22s %12s %-4s %s" $name $value $unit $derivation]
+}
+puts $record "# floorplan_sizes.txt : sizes of the tile floorplan, written by flow/gavotte_tile/floorplan.tcl"
+line cell_area [format %.1f $cell_area] um2 "standard cells of the synthesized netlist"
+line taps $taps_placed "" "$tap_master, every $tap_pitch um"
+line core_area [format %.1f [expr {$core_width * $core_height}]] um2 "(cells + taps) / [format %.2f $utilization]"
+line aspect [format %.2f $aspect] "" "height over width, chosen so that the top comes out about 2 : 1"
+line die_width [format %.3f $die_width] um "sqrt(core / aspect) + 2 x $margin margin, on the $grid_x um grid less one $channel um channel"
+line core_width [format %.3f $core_width] um "die width less the margins, in whole $site_width um sites"
+line core_height [format %.3f $core_height] um "core area / core width, in whole $row_pair um row pairs"
+line die_height [format %.3f $die_height] um "core height + 2 x $margin margin, up to the $grid_y um grid"
+line utilization [format %.1f [expr {100 * ($cell_area + $taps_placed * $tap_area) / ($core_width * $core_height)}]] % "(cells + taps) / core, target [expr {round(100 * $utilization)}] %"
 close $record
 
 source [file dirname [info script]]/eco.tcl

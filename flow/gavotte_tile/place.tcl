@@ -9,16 +9,20 @@ read_constraints
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL*}
 
-# ---------------------------------------------------------------- ports
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ---------------------------------------------------------------- scan chains
+source [file dirname [info script]]/../scan_stitch.tcl
+
+# ---------------------------------------------------------------- ports
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 save_stage global
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
+limit_slvt 0.20
 
 # ---------------------------------------------------------------- legal placement
 detailed_placement

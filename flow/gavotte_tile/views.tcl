@@ -1,10 +1,13 @@
 # ============================================================================
-# views.tcl : tile, abstract and timing view for the top
+# views.tcl : tile, abstract and timing view of one corner
 # ============================================================================
 
 source [file dirname [info script]]/../lib.tcl
 
-open_stage placed
+# One corner a session, so that the view holds only that corner's delays.
+if {[llength $corners] != 1} { error "views are written one corner a session, not for $corners" }
+set source_stage [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "final"}]
+open_stage $source_stage
 
 # ---------------------------------------------------------------- constraints
 # The view is written without the board's driving cell, which would be counted
@@ -19,10 +22,23 @@ foreach source [glob [file dirname $::env(SDC)]/gavotte_tile_*.sdc] {
   puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text {}]
   close $channel
 }
-set ::env(SDC) $views/[file tail $::env(SDC)]
-read_constraints
-estimate_parasitics -placement
+
+# scan_en stays free, so that the view has the arcs of both modes.
+set ::clock_tree_built [expr {$source_stage in {clock global_route final}}]
+read_sdc $views/[file tail $::env(SDC)]
+unset_case_analysis [get_ports scan_en]
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+if {$source_stage eq "final"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- views
-write_timing_model -library_name gavotte_tile_ss -cell_name gavotte_tile $views/gavotte_tile_ss.lib
-write_abstract_lef -bloat_occupied_layers $views/gavotte_tile.lef
+set tag [dict get {slow ss fast ff} $corners]
+write_timing_model -library_name gavotte_tile_$tag -cell_name gavotte_tile $views/gavotte_tile_$tag.lib
+if {$corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/gavotte_tile.lef
+}

@@ -1,8 +1,11 @@
 # ============================================================================
-# top_utilization.tcl : bad case, 10,000 large cells added to the top
+# top_utilization.tcl : bad case, upper tile row 4.8 um up, spine too tall
 # ============================================================================
 
-set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
-for {set index 0} {$index < 10000} {incr index} {
-  odb::dbInst_create [ord::get_db_block] $master spare_case_$index
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "gavotte_tile" && [$inst getOrient] eq "R0"} {
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + [ord::microns_to_dbu 4.8]}]
+  }
 }

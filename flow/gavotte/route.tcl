@@ -1,0 +1,42 @@
+# ============================================================================
+# route.tcl : top, global and detailed routing, fillers
+# ============================================================================
+
+source [file dirname [info script]]/../lib.tcl
+
+open_stage clock
+read_constraints_after_tree
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL*}
+
+# ---------------------------------------------------------------- global route
+# The router writes its congestion report only where it finds congestion.
+file delete -force $build/global_route_congestion.rpt
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+repair_design
+repair_timing -setup -setup_margin 5 -skip_vt_swap
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_stage global_route_repaired
+unset_case_analysis [get_ports scan_en]
+gate_detailed_route global_route_repaired
+save_stage global_route
+
+# ---------------------------------------------------------------- fillers
+# Every threshold flavour has its own fillers, since a gap takes the implant
+# of the cells beside it.
+filler_placement {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------- detailed route
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+finish_routed_stage final 5
