@@ -88,8 +88,10 @@ module gavotte_weight_collect
   // ---------------------------------------------------------------- packing
   // Layer 4q + l of antenna a goes to lane l of word 4a + q.
   always_ff @(posedge clk) begin
-    if (rounded_valid_q) begin
-      write_data[32 * rounded_index_q[1:0] +: 32] <= rounded_q;
+    for (int l = 0; l < 4; l++) begin
+      if (rounded_valid_q && (rounded_index_q[1:0] == 2'(l))) begin
+        write_data[32*l +: 32] <= rounded_q;
+      end
     end
   end
 
