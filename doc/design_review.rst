@@ -13,7 +13,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later for reset, stream and floorplan
 cases. Each finding was checked against the plan, and the plan was changed
 where it held. The table below gives each finding with the test or run that
-covers it. The result column names the state at the commit of this file.
+covers it. The result column names the state at the commit of this file:
+"passed" means that the named bench run or check passes on the RTL or layout
+of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ covers it. The result column names the state at the commit of this file.
        horizontal tracks. Pipeline registers sit in the spine's rows.
      - Track count in the specification, section 6, and the top's
        global-route congestion map.
-     - open
+     - open: spine set by wires, r03
    * - DR-2
      - With no end margin the snake's crossing (154 wires) and tile 0's weight
        output (77 wires) must enter M6 pins on the die boundary.
@@ -44,7 +46,7 @@ covers it. The result column names the state at the commit of this file.
        block ports within the spine's height, unused link inputs tied off.
      - Floorplan check script (pin sides, channel widths) and the top's routed
        layout.
-     - open
+     - passed, r03
    * - DR-3
      - Regularization added after the block exponent loses or saturates s
        (d\ :sub:`0` 2.9% low, weights four times too large for a weak channel).
@@ -54,7 +56,7 @@ covers it. The result column names the state at the commit of this file.
      - Bench run ``test=cases``: s near 8% of the largest diagonal, s below
        the exponent's LSB, weak channel with the largest s, bit-exact to the
        model; accuracy script against floating-point MMSE.
-     - open
+     - passed
    * - DR-4
      - A rank-deficient G gives a pivot of zero or less and wrong weights for
        layers 1 to 15.
@@ -63,7 +65,7 @@ covers it. The result column names the state at the commit of this file.
        (specification, section 2.5).
      - Bench run ``test=cases``: equal full-scale layers with s = 0, an
        all-zero layer, H = -32768 - j32768, PIVOT read back.
-     - open
+     - passed
    * - DR-5
      - Leading-bit counts ORed on the up path are not their maximum.
      - major
@@ -71,7 +73,7 @@ covers it. The result column names the state at the commit of this file.
        takes the leading one of the OR (specification, section 2.4).
      - Bench run ``test=cases``: largest diagonal in tile 0, tile 15 and a
        middle tile, exponent checked at tuser.
-     - open
+     - passed
    * - DR-6
      - The AXI4-Lite port takes a write while the core is in reset, and the
        write is lost.
@@ -81,7 +83,7 @@ covers it. The result column names the state at the commit of this file.
        (interface specification, section 7).
      - Bench run ``test=core_reset``: AW, W and AR presented at every core
        cycle from two cycles before assertion to four after release.
-     - open
+     - passed
    * - DR-7
      - A one-cycle strobe of the bus domain is seen by two core edges, so a
        write-1-to-clear acts twice.
@@ -89,7 +91,7 @@ covers it. The result column names the state at the commit of this file.
      - Request toggles, acted on once by the core side. Set wins over clear.
      - Bench run ``test=axil``: each W1C bit cleared in the cycle of its set,
        in both core phases of the bus cycle.
-     - open
+     - passed
    * - DR-8
      - After a reset or a framing error the streams stay misaligned for good.
      - major
@@ -97,7 +99,7 @@ covers it. The result column names the state at the commit of this file.
        by SR-3), and the first-beat flag of section 4.2 (SR-2).
      - Bench runs ``test=core_reset`` and ``test=framing``: reset at beats 0,
        1, 100 and 255 of each stream, tlast early and late.
-     - open
+     - passed
    * - DR-9
      - The early diagonal differs from a textbook Cholesky by one LSB, and
        rounding half up breaks conjugate symmetry.
@@ -105,13 +107,13 @@ covers it. The result column names the state at the commit of this file.
      - Defined by the early formula with its own rounding point, and the model
        keeps both triangles (specification, section 2.6).
      - Bit-exact comparison with the model on every bundle of every bench run.
-     - open
+     - passed
    * - DR-10
      - The substitution budget row read 512 cycles for 64 x 32 / 2.
      - minor
      - 1,024 cycles (specification, section 3.2).
      - The bench's measured bundle interval, FIGURE bundle_cycles.
-     - open
+     - passed: 1,952
    * - DR-11
      - At one lane the interval is 3,780 cycles and the framing of a
        four-block bundle was not stated.
@@ -119,7 +121,7 @@ covers it. The result column names the state at the commit of this file.
      - Throughput counted per two resource blocks, one 256-word H per bundle
        at any lane count.
      - The bench's bundle_cycles, computed per two resource blocks from LANES.
-     - open
+     - passed: 1,952
    * - SR-1
      - After an odd number of requests, a reset of one domain alone makes the
        core side see a toggle change: a false request after a bus reset, a
@@ -131,7 +133,7 @@ covers it. The result column names the state at the commit of this file.
        specification, section 7).
      - Bench runs ``test=core_reset`` and ``test=axil_reset`` after an odd
        number of requests.
-     - open
+     - passed
    * - SR-2
      - The receiver cannot tell a weight bundle cut by a reset from the start
        of the next one.
@@ -139,7 +141,7 @@ covers it. The result column names the state at the commit of this file.
      - m_axis_w_tuser[5] marks beat 0 of every bundle (interface
        specification, section 4.2).
      - Bench runs ``test=core_reset`` and ``test=framing``.
-     - open
+     - passed
    * - SR-3
      - The resynchronization rule of the plan discards a complete bundle
        after every reset and the bundle after every short one.
@@ -150,7 +152,7 @@ covers it. The result column names the state at the commit of this file.
        3.2).
      - Bench run ``test=framing``: good bundle right after reset, short and
        long frames.
-     - open
+     - passed
    * - SR-4
      - SRAMs turned by 90 degrees cannot be made in a FinFET process, and
        upright they do not fit a 31 um spine.
@@ -160,4 +162,4 @@ covers it. The result column names the state at the commit of this file.
        shape, spine height, track count and die size are derived again
        (specification, section 6).
      - Floorplan check script (macro orientation) on the placed top.
-     - open
+     - passed, r03

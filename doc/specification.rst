@@ -2,9 +2,9 @@
 .. specification.rst : Gavotte-MUD block specification
 .. ===========================================================================
 
-==============================
+===============================
 Gavotte-MUD block specification
-==============================
+===============================
 
 1 Design
 ========
@@ -41,18 +41,18 @@ Every value is a signed two's-complement integer with an implied binary point,
 held as separate real (I) and imaginary (Q) parts. The formats are listed
 below.
 
-============================== ========= ====== ======================================
-Quantity                       Format    Bits   Range
-============================== ========= ====== ======================================
-Channel estimate H             Q1.15     16     [-1, 1)
-Gram accumulator A             integer   40     exact, never overflows
-Gram and factor entries G, C, L Q1.17    18     [-1, 1)
-Substitution values x, y, z, w Q3.15     18     [-4, 4)
-Inverse square root mantissa R Q2.16     18     unsigned, [0, 4)
-Inverse square root shift t    integer   4      0 to 8
-Block exponent e               integer   5      0 to 21
-Output weight                  Q3.13     16     [-4, 4)
-============================== ========= ====== ======================================
+================================ ========= ====== ========================
+Quantity                         Format    Bits   Range
+================================ ========= ====== ========================
+Channel estimate H               Q1.15     16     [-1, 1)
+Gram accumulator A               integer   40     exact, never overflows
+Gram and factor entries G, C, L  Q1.17     18     [-1, 1)
+Substitution values x, y, z, w   Q3.15     18     [-4, 4)
+Inverse square root mantissa R   Q2.16     18     unsigned, [0, 4)
+Inverse square root shift t      integer   4      0 to 8
+Block exponent e                 integer   5      0 to 21
+Output weight                    Q3.13     16     [-4, 4)
+================================ ========= ====== ========================
 
 The value of r = 1 / sqrt(d) is R x 2\ :sup:`t-16`. With H and s counted in
 units of the input LSB, the weight is the 16-bit integer on the weight stream
@@ -439,8 +439,62 @@ west end and brought to the sequencer in 2 cycles.
 6 Floorplan
 ===========
 
-Section 6 is completed from the first synthesis (sizes, spine height, track
-count and die size).
+6.1 Arrangement
+---------------
+
+The block is a rectangle of about 2:1. Two rows of eight tiles sit on either
+side of a horizontal central spine. The upper row uses the tile master as
+drawn (R0) with its spine edge to the south, and the lower row is mirrored
+(MX), so that its spine edge faces north while its east and west edges keep
+their sides. Logical tile 0 is the upper row's east end, tiles 0 to 7 run east
+to west, the chain crosses the spine at the west end, and tiles 8 to 15 run
+west to east along the lower row, so every link is a short hop and the weights
+leave tile 0 beside the weight SRAMs.
+
+ASAP7 is a FinFET process, so no macro may be turned by 90 degrees. The SRAMs
+stand upright (84 um tall) in widened ends of the spine beyond the tile rows:
+the two H SRAMs at the west end (MY, pins facing east) and the two weight
+SRAMs at the east end (R0, pins facing west), one above and one below the
+spine in each end, with a strip of rows beside the pins for the wrapper
+registers and the hold buffers of the SRAM inputs. The end columns have rows
+only beside the SRAMs, and the rest of each end column is blocked. The
+channel-estimate, AXI4-Lite, clock, reset and scan-in ports are on the west
+edge and the weight and scan-out ports on the east edge.
+
+Tiles route on M1 to M6 with pins on M5 at the spine edge and on M4 and M6 at
+the side edges. The top routes on M1 to M7. M7 runs vertically over the tiles,
+so all horizontal wiring of the top lies in the spine and the end columns. The
+tile grid has M1 and M2 rails and M5 and M6 straps. The top adds M7 straps over
+everything and M8 and M9 straps, fed at points on M9 at a 40 um pitch.
+
+6.2 Sizes
+---------
+
+The sizes below follow from the synthesized areas at one lane. Tile
+utilization is the tile's cells and taps over its core. Top utilization is
+the top's own cells and taps and the SRAMs over the spine and the rows beside
+the SRAMs.
+
+================================ ==================== =======================================================
+Item                             Value                Derivation
+================================ ==================== =======================================================
+Tile cells                       3,742 um2            synthesis
+Tile core                        6,131 um2            (cells + 1,256 taps) / 0.62
+Tile die                         55.44 x 114.24 um    aspect 2.1, on the track grids of both levels
+Tile starting utilization        61.6%                target 62%
+Channels between tiles           2.16 um              tile pitch 57.60 um, at most 10 um
+Wires at the busiest spine cut   748                  3 x 120 broadcast + 4 x 61 up path + 128 H + 16 scan
+Central spine                    30.72 um             748 / 70% / 36.46 tracks per um (M4, M6) + halos
+End columns                      25.92 and 23.98 um   margin + 16.72 um SRAM + halos + 4 um strip
+Die                              508.5 x 259.2 um     aspect 1.96
+Top starting utilization         34.0%                target 56%, which would need a 12.48 um spine
+================================ ==================== =======================================================
+
+The central spine is set by its wires, not by the 56%. At its busiest cut,
+between a quarter's register stage and the centre, three copies of the
+120-wire broadcast, four of the 61-wire up path and the 128-bit H bus run
+side by side. A spine of 12.48 um would hold 290 such wires at 70% of the M4
+and M6 tracks. The miss and its figure are listed in signoff/pending.
 
 7 Clocks, resets and modes
 ==========================

@@ -19,7 +19,12 @@ Run   Level        LANES      Stage        WNS (ps)  TNS (ns)   Hold     Overflo
 r01   both         2          synthesis    n/a       n/a        n/a      n/a      n/a    5,302 / 2,635
 r02   gavotte_tile 2          placement    -45.5     -10.72     +17.2    n/a      n/a    5,302 (synth)
 r02   gavotte      2          placement    -65.2     -2.42      +18.2    n/a      n/a    2,635 (synth)
+r03   gavotte_tile 1          routed       +28.4     0          +8.2     0        0      3,742 (synth)
+r03   gavotte      1          routed       +5.7      0          +10.4    202      0      2,498 (synth)
 ===== ============ ========== ============ ========= ========== ======== ======== ====== ================
+
+Hold is the worse of SS and FF. The top's overflow counts tracks above the
+capacity that keeps a 25% reserve. DRC is the router's own count.
 
 2 Records
 =========
@@ -28,3 +33,4 @@ r02   gavotte      2          placement    -65.2     -2.42      +18.2    n/a    
   LANES.
 - r02-first-placement.rst: both levels placed at two lanes, the top's
   utilization and its timing misses.
+- r03-one-lane-layout.rst: both levels routed to GDS at one lane.

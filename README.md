@@ -8,13 +8,30 @@ for the 16 x 64 MMSE weights. Channel estimates arrive and weights leave on
 is hardened on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as sixteen identical
 tiles (`gavotte_tile`) and a top level (`gavotte`) with four SRAMs.
 
-**State: not signed off.** The design is placed at full size. Clock trees,
-routing and the full sign-off run are open work, listed in signoff/pending and
-below.
+![Routed top level: sixteen tiles in two rows around the spine, SRAMs upright in the widened ends](doc/gavotte_layout.png)
+
+**State: not signed off.** Both levels are routed to GDS at full size. The
+misses and the checks not yet passed are listed below and in signoff/pending.
 
 ## Targets and results
 
-RESULTS-TABLE
+The table below gives each target of the requirements against the measured
+figure, the run that made it (runs/) and its state. Figures are from commit
+FIGURES-COMMIT.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Setup, functional, SS with 5% OCV | slack >= 0 at 941.176 ps | tile +28.4 ps, top +5.7 ps (flow extraction) | r03 | met in the flow, sign-off below |
+| Hold, SS and FF | slack >= 0 | tile +8.2 ps, top +10.4 ps (flow extraction) | r03 | met in the flow, sign-off below |
+| Column step | <= 24 cycles | 20 cycles | bench workload | met |
+| Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload | met |
+| Starting utilization, tile | 62% | 61.7% | r03 | met |
+| Starting utilization, top | 56% | 34.0% | r03 | open |
+| SLVT share | <= 25% of cells | tile 12.0%, top 4.3% | r03 | met |
+| RVT share after leakage recovery | >= 30% of cells | not built | | open |
+| Static IR drop | tile 1%, top 2% | SIGNOFF-IR | SIGNOFF-RUN | SIGNOFF-IR-STATE |
+| Size | about 450,000 cells | 414,679 at synthesis | r01, spec. 9 | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF-VERDICT | SIGNOFF-RUN | open |
 
 ## Repository
 
