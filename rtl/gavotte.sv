@@ -244,7 +244,6 @@ module gavotte
   logic         h_release;
   logic         h_ready;
   logic         h_head;
-  logic         h_data_valid;
   logic [127:0] h_data;
   logic         h_ready_q;
 
@@ -296,7 +295,6 @@ module gavotte
     .rst_n      (h_reset_n),
     .read_valid (h_read_valid),
     .read_data  (h_read_data),
-    .data_valid (h_data_valid),
     .data       (h_data)
   );
 
@@ -339,7 +337,6 @@ module gavotte
     .weights_done     (weights_done),
     .h_read_enable    (h_read_enable),
     .h_read_address   (h_read_address),
-    .h_data_valid     (h_data_valid),
     .h_data           (h_data),
     .up_diag_valid    (root_diag_valid),
     .up_diag          (root_diag),

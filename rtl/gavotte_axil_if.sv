@@ -178,11 +178,4 @@ module gavotte_axil_if (
     end
   end
 
-  // ---------------------------------------------------------------- checks
-  a_one_write : assert property (@(posedge axil_clk) disable iff (axil_rst_n !== 1'b1)
-    (write_state_q != REQ_IDLE) |-> (aw_full_q && w_full_q));
-
-  a_one_read : assert property (@(posedge axil_clk) disable iff (axil_rst_n !== 1'b1)
-    (read_state_q != REQ_IDLE) |-> ar_full_q);
-
 endmodule

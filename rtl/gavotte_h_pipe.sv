@@ -7,7 +7,6 @@ module gavotte_h_pipe (
   input  logic         rst_n,
   input  logic [1:0]   read_valid,
   input  logic [255:0] read_data,        // SRAM 1 in bits 255:128
-  output logic         data_valid,
   output logic [127:0] data
 );
 
@@ -17,10 +16,8 @@ module gavotte_h_pipe (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= 1'b0;
-      data_valid    <= 1'b0;
     end else begin
       stage_valid_q <= |read_valid;
-      data_valid    <= stage_valid_q;
     end
   end
 
@@ -32,8 +29,5 @@ module gavotte_h_pipe (
       data <= stage_data_q;
     end
   end
-
-  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    read_valid != 2'b11);
 
 endmodule

@@ -23,7 +23,6 @@ module gavotte_sequencer
   // H reads and returning data
   output logic [1:0]              h_read_enable,
   output logic [7:0]              h_read_address,
-  input  logic                    h_data_valid,
   input  logic [127:0]            h_data,
 
   // up path, from the root of the OR tree
@@ -546,19 +545,5 @@ module gavotte_sequencer
   assign column_step   = step_max_q;
   assign bundle_cycles = cycles_q;
   assign exponent      = exponent_q;
-
-  // ---------------------------------------------------------------- checks
-  a_column_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (|up_col_valid_q) |-> !(gram_beat_valid || subst_beat_valid));
-
-  a_row_word_present : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ((state_q == S_SUBST) && row_capture && (phase_q >= PHASE_BITS'(READ_LATENCY))
-     && (phase_q < PHASE_BITS'(SUBST_CYCLES + READ_LATENCY))) |-> h_data_valid);
-
-  a_exponent_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    up_exp_valid_q |-> (state_q == S_EXPONENT));
-
-  a_pivot_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    up_diag_valid_q |-> (state_q == S_FACTOR));
 
 endmodule

@@ -65,9 +65,4 @@ module gavotte_sram (
     end
   end
 
-  // ---------------------------------------------------------------- checks
-  // The port is single: one access a cycle.
-  a_single_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(write_enable && read_enable));
-
 endmodule

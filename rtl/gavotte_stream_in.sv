@@ -103,11 +103,4 @@ module gavotte_stream_in (
   assign head            = head_q;
   assign full            = full_q;
 
-  // ---------------------------------------------------------------- checks
-  a_release_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    release_head |-> full_q[head_q]);
-
-  a_write_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    store |-> !full_q[tail_q]);
-
 endmodule

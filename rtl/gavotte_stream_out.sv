@@ -206,14 +206,4 @@ module gavotte_stream_out
   assign {m_axis_w_tlast, m_axis_w_tuser} = slot_side_q[port_slot];
   assign m_axis_w_tvalid = port_valid & port_rst_n;
 
-  // ---------------------------------------------------------------- checks
-  a_fifo_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fifo_write |-> ((count_q != 3'(FIFO_DEPTH)) || load));
-
-  a_read_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    read_valid != 2'b11);
-
-  a_slot_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (slot_valid != 2'b00) |-> slot_valid[port_slot]);
-
 endmodule

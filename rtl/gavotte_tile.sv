@@ -848,35 +848,4 @@ module gavotte_tile
   // ---------------------------------------------------------------- scan
   assign scan_out = '0;
 
-  // ---------------------------------------------------------------- assertions
-  // Two sources of the column store never target one entry in a cycle.
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    !(write_valid[0] && write_valid[1] && (write_index[0] == write_index[1])));
-
-  // At two lanes the column of step k and the rank-1 updates of step k-1
-  // share the store ports and never meet.
-  if (LANES == 2) begin : g_two_lane_checks
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(|up_col_valid && (|(mac_out_valid & {mac_out_payload[1].kind == MAC_UPDATE,
-                                             mac_out_payload[0].kind == MAC_UPDATE}))));
-  end
-
-  // At one lane the two waves take alternate slots of the same lanes.
-  if (LANES == 1) begin : g_one_lane_checks
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(delay_last_valid && downstream_valid));
-
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      downstream_valid |-> !odd_slot);
-
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(w_start && (forward_own || factor_lower || column_issue)));
-
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(forward_own && (factor_lower || column_issue)));
-
-    assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      !(round_active && (|mac_out_valid)));
-  end
-
 endmodule

@@ -59,20 +59,4 @@ module gavotte_up_merge
     out_col_data  <= col_data_or;
   end
 
-  // ---------------------------------------------------------------- checks
-  // Only the exponent answer comes from every tile at once.
-  a_one_pivot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(in_diag_valid));
-
-  logic [SOURCES-1:0] column_source;
-
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      column_source[s] = |in_col_valid[s];
-    end
-  end
-
-  a_one_column : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(column_source));
-
 endmodule

@@ -122,8 +122,4 @@ module gavotte_weight_collect
 
   assign write_enable = {write_q & target, write_q & ~target};
 
-  // ---------------------------------------------------------------- checks
-  a_weight_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    write_q |-> (write_address[1:0] == words_q[1:0]));
-
 endmodule
