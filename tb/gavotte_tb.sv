@@ -1137,6 +1137,26 @@ module gavotte_tb;
           $sformatf("BUNDLE_CYCLES reads %0d, below the Gram and substitution products", data));
   endtask
 
+  // While a bundle runs, BUNDLE_CYCLES keeps the count of the last completed one
+  task automatic check_cycles_held(input int expected, input string what);
+    logic [31:0] data;
+    logic [31:0] count;
+    longint      limit = cycle + bundle_timeout;
+    data = '0;
+    while (data[0] !== 1'b1 && cycle < limit)
+      reg_read(REG_BUFFER_STATE, data);
+    check(data[0] === 1'b1, {what, ": engine never busy"});
+    reg_read(REG_BUNDLE_COUNT, count);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_BUNDLE_CYCLES, data);
+      check(data === expected,
+            $sformatf("%s: BUNDLE_CYCLES reads %0d during a bundle, %0d after the last one",
+                      what, data, expected));
+      wait_cycles(300);
+    end
+    reg_expect(REG_BUNDLE_COUNT, count, {what, ": a bundle completed during the BUNDLE_CYCLES reads"});
+  endtask
+
   // ==========================================================================
   // Test: sustained workload
   // ==========================================================================
@@ -1227,6 +1247,7 @@ module gavotte_tb;
     check_bundle_registers(column_step, bundle_cycles);
     steps.push_back(column_step);
     out_force = -1;
+    check_cycles_held(bundle_cycles, "third bundle");
 
     wait_outputs(4, 4 * bundle_timeout, "back-pressure");
     check_bundle_registers(column_step, bundle_cycles);
