@@ -557,3 +557,58 @@ Bundle interval, four blocks       3,905
 Interval per two resource blocks   1,952     2,400
 Column step                        20        24
 ================================== ========= =========
+
+10 Verification
+===============
+
+10.1 Testbench and model
+------------------------
+
+The self-checking top-level testbench was written from the interface
+specification by an engineer who did not write the RTL. Its ten runs are
+listed below. Every weight beat of every run is compared bit for bit with the
+reference model, which the accuracy script holds against floating-point MMSE
+(section 2.8).
+
+======================= ===================================================================
+Run                     Content
+======================= ===================================================================
+workload                six random bundles back to back, both figures, interrupt service
+backpressure            random gaps on both streams, all four SRAMs full, BUNDLE_CYCLES held
+axil                    reset values, access types, strobes, AW and W order, collisions
+core_reset              core reset at input and output beats 0, 1, 100 and 255, requests
+                        at every cycle around it, odd and even request counts
+axil_reset              bus reset alone around requests, configuration kept
+reset_min               minimum-length resets alone and together in both core phases
+framing                 short and long frames, drop count, ENABLE and NOISE_VAR timing
+cases                   nine review and extreme cases from tests/cases
+drop_saturation         DROP_COUNT stopping at 65,535
+======================= ===================================================================
+
+10.2 Coverage and mutants
+-------------------------
+
+The sign-off command's coverage and mutation checks were run on the RTL at
+one lane. The figures are listed below.
+
+================================ ========== ==========
+Figure                           Measured   Bar
+================================ ========== ==========
+Lines covered                    96.5%      90%
+Branches covered                 92.2%      90%
+Mutants caught, all modules      26 of 30   26
+Mutants caught, control logic    18 of 20   14
+================================ ========== ==========
+
+Six mutants of the draw survive. None changes what the ports show within the
+interface specification, as read from the RTL and not proved:
+
+- a look-ahead word bit that is wrong only in cycles in which it is not read,
+- a delay-line stage that tile 11 never reads,
+- s_axil_rvalid falling one bus cycle later in a bus reset, which section 7.3
+  of the interface specification allows,
+- extra H SRAM reads in Gram cycles that use no H data,
+- the bundle cycle counter running while idle, which is reloaded at every
+  start,
+- register read data captured every cycle, which the bus side samples in the
+  same cycle either way.

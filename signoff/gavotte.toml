@@ -32,7 +32,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "gavotte_tile"
 lef  = "build/gavotte_tile/views/gavotte_tile.lef"
 gds  = "build/gavotte_tile/final.gds"
-lib  = { slow = "build/gavotte_tile/views/gavotte_tile_ss.lib", fast = "build/gavotte_tile/views/gavotte_tile_ff.lib" }
+lib  = { slow = "build/gavotte_tile/views/gavotte_tile_ss.lib", typical = "build/gavotte_tile/views/gavotte_tile_tt.lib", fast = "build/gavotte_tile/views/gavotte_tile_ff.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

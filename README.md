@@ -57,6 +57,21 @@ CI runs, is:
 
     make ci
 
-`make tile` and `make top` synthesize, floorplan and place each level.
-`make signoff` rebuilds every level from a clean checkout and runs the
-sign-off command and the project's own checks.
+It runs the sign-off command's lock, design, bench and mutation checks, the
+tile's flow through placement with its early sign-off, the top's early
+sign-off on its netlist, equivalence of the placed tile with its RTL, the
+floorplan checks and the four-state check, and ends with a pass and fail
+count. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make layout` | both levels from RTL to routed GDS, each stage rerun only when its inputs' content changes |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels into build/handoff |
+| `make signoff` | the whole flow from a clean build, then the sign-off command at each level and the project's own checks |
+| `make check-floorplan`, `make test-checks` | floorplan, scan and Vt targets, and each check on its bad case |
+| `make xcheck`, `make scan-shift`, `make ci-equiv` | four-state check, scan shift through every chain, equivalence |
+| `python3 model/accuracy.py` | reference model against floating-point MMSE on tests/cases |
+| `scripts/probe_column_step.sh` | column step timed at each tile's ports, against the COLUMN_STEP register |
+
+The specification and the interface are in doc/. Sign-off configurations and
+the list of open items are in signoff/.
