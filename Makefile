@@ -25,6 +25,8 @@ TOP  := $(BUILD_ROOT)/gavotte
 TILE_ASPECT   ?= 2.1
 TILE_DENSITY  ?= 0.68
 TOP_DENSITY   ?= 0.62
+# Empty: the floorplan derives the spine height. A value in um is for trials.
+TOP_SPINE     ?=
 
 export FLOW_HOME THREADS
 
@@ -45,7 +47,7 @@ timed = /usr/bin/time -f '%e s wall, %M kB peak' -o $(1)/$(2).time env $(3) > $(
 TILE_ENV = BUILD=$(TILE) LEVEL=gavotte_tile SDC=constraints/gavotte_tile_func.sdc \
            TILE_ASPECT=$(TILE_ASPECT) PLACE_DENSITY=$(TILE_DENSITY)
 TOP_ENV  = BUILD=$(TOP) LEVEL=gavotte SDC=constraints/gavotte_func.sdc TILE_VIEWS=$(TILE)/views \
-           PLACE_DENSITY=$(TOP_DENSITY)
+           PLACE_DENSITY=$(TOP_DENSITY) SPINE_HEIGHT=$(TOP_SPINE)
 
 # Stages behind the clock tree repair and report at both corners.
 BOTH_CORNERS := CORNERS="slow fast"
@@ -53,6 +55,8 @@ BOTH_CORNERS := CORNERS="slow fast"
 TILE_SDC := $(wildcard constraints/gavotte_tile_*.sdc)
 TOP_SDC  := $(wildcard constraints/gavotte_func.sdc constraints/gavotte_shift.sdc constraints/gavotte_common.sdc)
 TILE_VIEW_FILES := $(TILE)/views/gavotte_tile.lef $(TILE)/views/gavotte_tile_ss.lib $(TILE)/views/gavotte_tile_ff.lib
+# The typical view serves the top's sign-off only, so the top's stages do not wait on it.
+TILE_TT_VIEW    := $(TILE)/views/gavotte_tile_tt.lib
 
 # A picture of a DEF, drawn by OpenROAD's viewer
 picture = mkdir -p $(dir $(3)) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(3) $(1) \
@@ -85,9 +89,10 @@ $(TILE)/final.odb: $(TILE)/route.hash
 
 # Each corner's view comes from a session with that corner alone.
 $(eval $(call hashed,$(TILE)/views.hash,$(TILE)/final.odb flow/gavotte_tile/views.tcl))
-$(TILE_VIEW_FILES) &: $(TILE)/views.hash
+$(TILE_VIEW_FILES) $(TILE_TT_VIEW) &: $(TILE)/views.hash
 	$(call timed,$(TILE),views_ss,$(TILE_ENV) CORNERS=slow $(call layout,flow/gavotte_tile/views.tcl))
 	$(call timed,$(TILE),views_ff,$(TILE_ENV) CORNERS=fast $(call layout,flow/gavotte_tile/views.tcl))
+	$(call timed,$(TILE),views_tt,$(TILE_ENV) CORNERS=typical $(call layout,flow/gavotte_tile/views.tcl))
 
 $(eval $(call hashed,$(TILE)/gds.hash,$(TILE)/final.odb flow/gds.tcl))
 $(TILE)/final.gds: $(TILE)/gds.hash
@@ -106,7 +111,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 $(TOP)/synth_counts.txt: $(TOP)/synth.v $(TILE_VIEW_FILES)
 	$(call timed,$(TOP),synth_counts,$(TOP_ENV) $(call layout,flow/synth_counts.tcl))
 
-$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE_VIEW_FILES) $(TILE)/floorplan_sizes.txt $(TOP_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte/floorplan.tcl flow/gavotte/setup.tcl flow/gavotte/eco.tcl)))
+$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE_VIEW_FILES) $(TILE)/floorplan_sizes.txt $(TOP_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte/floorplan.tcl flow/gavotte/setup.tcl flow/gavotte/eco.tcl),$(TOP_SPINE)))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call timed,$(TOP),floorplan,$(TOP_ENV) $(call layout,flow/gavotte/floorplan.tcl))
 
@@ -145,7 +150,7 @@ tile-synth: $(TILE)/synth.v
 top-synth: $(TOP)/synth_counts.txt
 tile-route: $(TILE)/final.odb
 top-route: $(TOP)/final.odb
-views: $(TILE_VIEW_FILES)
+views: $(TILE_VIEW_FILES) $(TILE_TT_VIEW)
 gds: $(TILE)/final.gds $(TOP)/final.gds
 pictures: $(foreach level,$(TILE) $(TOP),$(level)/pictures/placed.png $(level)/pictures/final.png)
 layout: tile-route views top-route gds pictures

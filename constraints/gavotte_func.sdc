@@ -52,9 +52,3 @@ set_input_delay  {*}$core -max 470.588 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core -min 0       [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 470.588 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0       [get_ports {scan_out[*]}]
-
-# In functional mode scan_out only follows the last register of each chain and
-# nothing outside reads it. The chains of the west tiles cross the whole die to
-# their pins on the east edge, so this path is taken out of functional timing
-# and is timed in shift mode alone.
-set_false_path -to [get_ports {scan_out[*]}]

@@ -7,14 +7,15 @@ set build    $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------- kit views
-# CORNERS names the corners of a stage: slow (SS 0.63 V 100 C), fast (FF) or
-# both. A session with one corner loads it without defining corners, so that
-# the views of a block come out with that corner alone.
+# CORNERS names the corners of a stage: slow (SS 0.63 V 100 C), fast (FF),
+# typical (TT) or several. A session with one corner loads it without
+# defining corners, so that the views of a block come out with that corner
+# alone.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 
 proc corner_libraries {corner} {
   global platform
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
@@ -22,9 +23,9 @@ proc corner_libraries {corner} {
     }
   }
   if {$::env(LEVEL) eq "gavotte"} {
-    # The SRAM has one typical view, which serves both corners.
+    # The SRAM has one typical view, which serves every corner.
     lappend files $platform/lib/NLDM/fakeram_256x128.lib
-    lappend files $::env(TILE_VIEWS)/gavotte_tile_[dict get {slow ss fast ff} $corner].lib
+    lappend files $::env(TILE_VIEWS)/gavotte_tile_[dict get {slow ss fast ff typical tt} $corner].lib
   }
   return $files
 }

@@ -88,7 +88,8 @@ proc drive_port {name net} {
       $driver disconnect
     }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_[regsub -all {\W} $name _]]
-    lassign [centre [lindex [lmap iterm [$net getITerms] { $iterm getInst }] 0]] x y
+    set source [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    lassign [centre $source] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -146,9 +147,10 @@ if {$::env(LEVEL) eq "gavotte_tile"} {
 
 # ---------------------------------------------------------------- top
 # Chain c runs from scan_in[c] through a share of the spine's core-domain
-# flops into tile c, whose two chains the RTL already joins to scan_out[c].
-# The spine is cut into eight bands under the tile columns; each band feeds
-# the chains of the upper and the lower tile of its column.
+# flops into tile c, whose two chains the RTL joins, and ends on one spine
+# flop at the east edge, which drives scan_out[c]. The spine is cut into
+# eight bands under the tile columns; each band feeds the chains of the
+# upper and the lower tile of its column.
 if {$::env(LEVEL) eq "gavotte"} {
   set tiles {}
   foreach inst [$block getInsts] {
@@ -181,6 +183,16 @@ if {$::env(LEVEL) eq "gavotte"} {
     set axil_chain [lindex [lsort -real -index 0 $nearest] 0 1]
   }
 
+  # The sixteen core-domain flops nearest the east edge end the chains. The
+  # long wire from a west tile across the die then ends on a flop, with a
+  # whole period, and scan_out[c] leaves a flop beside its pin. Note that the
+  # SI setup check of SDFH has no condition on SE, so that wire is timed in
+  # functional mode too.
+  if {[llength $core] < 16} { error "scan stitch: fewer than 16 core-domain flops in the spine" }
+  set by_x [lmap item [lsort -integer -index 0 [lmap inst $core { list [lindex [centre $inst] 0] $inst }]] { lindex $item 1 }]
+  set last_flops [lrange $by_x end-15 end]
+  set core [lrange $by_x 0 end-16]
+
   set total [expr {[llength $core] + [llength $axil]}]
   set quota {}
   for {set chain 0} {$chain < 16} {incr chain} {
@@ -191,7 +203,6 @@ if {$::env(LEVEL) eq "gavotte"} {
   set spare [expr {[llength $core] - [tcl::mathop::+ {*}$quota]}]
   lset quota 0 [expr {[lindex $quota 0] + $spare}]
 
-  set by_x [lmap item [lsort -integer -index 0 [lmap inst $core { list [lindex [centre $inst] 0] $inst }]] { lindex $item 1 }]
   set segments {}
   set first 0
   for {set column 0} {$column < 8} {incr column} {
@@ -214,6 +225,17 @@ if {$::env(LEVEL) eq "gavotte"} {
   }
   close $channel
   if {[llength $tile_flops] != 2} { error "scan stitch: $tile_record does not give two tile chains" }
+
+  # Last flops in the order of the scan_out pins along the east edge
+  set pin_order {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set pin [lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0]
+    lappend pin_order [list $chain [[$pin getBBox] yMin]]
+  }
+  set pin_order [lsort -integer -index 1 $pin_order]
+  set flop_order [lsort -integer -index 1 [lmap inst $last_flops { list $inst [lindex [centre $inst] 1] }]]
+  set last_flop {}
+  foreach pin $pin_order flop $flop_order { dict set last_flop [lindex $pin 0] [lindex $flop 0] }
 
   for {set chain 0} {$chain < 16} {incr chain} {
     set head [port_net scan_in\[$chain\]]
@@ -245,7 +267,17 @@ if {$::env(LEVEL) eq "gavotte"} {
     foreach inst $spine { lappend order [list $chain [$inst getName]] }
     lappend order [list $chain "[$tile getName] chain 0, [lindex $tile_flops 0] flops"]
     lappend order [list $chain "[$tile getName] chain 1, [lindex $tile_flops 1] flops"]
-    set count [expr {[llength $members] + [llength $spine] + [tcl::mathop::+ {*}$tile_flops]}]
+
+    # The tile's chain output leaves the port for the last flop's SI.
+    set last [dict get $last_flop $chain]
+    set tile_out [$tile findITerm scan_out\[1\]]
+    set link [odb::dbNet_create $block scan_tile_${chain}_out]
+    reconnect $tile_out $link
+    reconnect [$last findITerm SI] $link
+    drive_port scan_out\[$chain\] [output_net $last QN]
+    lappend order [list $chain [$last getName]]
+
+    set count [expr {[llength $members] + [llength $spine] + [tcl::mathop::+ {*}$tile_flops] + 1}]
     lappend chains [list $chain scan_in\[$chain\] scan_out\[$chain\] $count $latches]
   }
 }

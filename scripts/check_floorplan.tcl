@@ -92,19 +92,19 @@ if {$stage eq "floorplan"} {
     set used [expr {100 * ($cells_area + $sram_area) / $spine}]
 
     # Spine wires at the busiest cut, as the floorplan counts them, on at most
-    # 70% of the M4 and M6 tracks between the tile halos.
+    # 48% of the M2, M4 and M6 tracks between the tile halos.
     set tile_master [[lindex $tiles 0] getMaster]
     set sram_master [[ord::get_db] findMaster fakeram_256x128]
     proc pins_like {master pattern} { llength [lsearch -all -glob [lmap mterm [$master getMTerms] { $mterm getName }] $pattern] }
     set scan_chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] scan_in*]]
     set wires [expr {3 * [pins_like $tile_master bcast_*] + 4 * [pins_like $tile_master up_*] + [pins_like $sram_master rd_out*] + $scan_chains}]
-    set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+    set tracks_per_um [expr {7 / 0.27 + 1 / 0.048 + 1 / 0.064}]
     set spine_height [expr {$spine_high - $spine_low}]
     set track_use [expr {100.0 * $wires / (($spine_height - 2 * 0.54) * $tracks_per_um)}]
-    set track_bound [expr {ceil(($wires / 0.70 / $tracks_per_um + 2 * 0.54) / 0.96) * 0.96}]
+    set track_bound [expr {ceil(($wires / 0.48 / $tracks_per_um + 2 * 0.54) / 0.96) * 0.96}]
     set at_bound [expr {$spine_height <= $track_bound + 0.96}]
     verdict utilization [expr {abs($used - 56) <= 1.0}] [format "%.1f%% of the spine and the SRAM bands, target 56%%" $used]
-    verdict spine_tracks [expr {$track_use <= 70.0}] [format "spine %.2f um with %d wires on %.1f%% of the M4 and M6 tracks, at most 70%%%s" \
+    verdict spine_tracks [expr {$track_use <= 48.0}] [format "spine %.2f um with %d wires on %.1f%% of the M2, M4 and M6 tracks, at most 48%%%s" \
       $spine_height $wires $track_use [expr {$at_bound ? ", at the lowest height that the limit allows" : ""}]]
   }
 }
@@ -187,18 +187,21 @@ if {$is_tile} {
     if {$edge ne $want || !$layer_ok || !$near_ok} { lappend bad "$name $edge $direction [format %.2f/%.2f $x $y]" }
   }
 } else {
-  set spine_low 0
-  set spine_high $height
-  foreach inst $tiles {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} { set spine_low [expr {max($spine_low, [um [$box yMax]])}] } else { set spine_high [expr {min($spine_high, [um [$box yMin]])}] }
+  # Ports may use the end columns over the height of their rows, which is the
+  # spine and the SRAMs beside it, but not the blocked parts above and below.
+  set rows_low  [um [$die yMax]]
+  set rows_high 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows_low  [expr {min($rows_low, [um [$box yMin]])}]
+    set rows_high [expr {max($rows_high, [um [$box yMax]])}]
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
     set name [$bterm getName]
     lassign [pin_place $name] edge direction x y
     set want [expr {[string match m_axis_w_* $name] || [string match scan_out* $name] ? "east" : "west"}]
-    if {$edge ne $want || $direction ne "HORIZONTAL" || $y < $spine_low || $y > $spine_high} { lappend bad "$name $edge [format %.2f $y]" }
+    if {$edge ne $want || $direction ne "HORIZONTAL" || $y < $rows_low || $y > $rows_high} { lappend bad "$name $edge [format %.2f $y]" }
   }
 }
 verdict pin_sides [expr {![llength $bad]}] [expr {[llength $bad] ? "[llength $bad] ports: [lrange $bad 0 4]" : "[llength [$block getBTerms]] ports on their edges and layers"}]

@@ -160,7 +160,7 @@ check_placement -verbose
 
 global_connect
 check_supplies
-check_constrained {scan_out*}
+check_constrained
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement

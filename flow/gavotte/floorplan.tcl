@@ -72,14 +72,17 @@ proc pin_count {master pattern} {
 # tiles into their quarter OR stage, two quarter stages into the root) and
 # the H data from the west end to the sequencer, and one wire for each scan
 # chain. Beside a tile row the top has no horizontal layer, so all of them
-# run on M4 and M6 in the spine.
+# run on M2, M4 and M6 in the spine. The spine's own cells fill about a
+# quarter of its rows, so M2 carries long wires as well. 48% of the tracks
+# of the three layers is the highest share that global routing bore with no
+# gcell edge short of tracks: a 25.92 um spine, at 48.3%, left 12 short.
 set broadcast_wires [pin_count $tile_master bcast_*]
 set up_wires        [pin_count $tile_master up_*]
 set h_wires         [pin_count $sram_master rd_out*]
 set scan_wires      [llength [get_ports scan_in*]]
 set spine_wires     [expr {3 * $broadcast_wires + 4 * $up_wires + $h_wires + $scan_wires}]
-set track_share     0.70
-set tracks_per_um   [expr {1 / 0.048 + 1 / 0.064}]
+set track_share     0.48
+set tracks_per_um   [expr {7 / 0.27 + 1 / 0.048 + 1 / 0.064}]
 set spine_min       [expr {ceil(($spine_wires / $track_share / $tracks_per_um + 2 * $tile_halo_y) / $grid_y) * $grid_y}]
 
 # ---------------------------------------------------------------- sizes
@@ -122,6 +125,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set ends [expr {($end_west + $end_east) * 2 * $sram_band}]
   set spine_util [expr {ceil(max(0, ($used / $utilization - $ends) / ($array_width + $end_west + $end_east)) / $grid_y) * $grid_y}]
   set spine [expr {max($spine_min, $spine_util)}]
+}
+# SPINE_HEIGHT sets the spine for trials at other heights.
+set spine_rule "the larger of spine_height_min and the height for [expr {round(100 * $utilization)}] % utilization"
+if {[info exists ::env(SPINE_HEIGHT)] && $::env(SPINE_HEIGHT) ne ""} {
+  set spine $::env(SPINE_HEIGHT)
+  set spine_rule "set by SPINE_HEIGHT for a trial"
 }
 set height [expr {ceil((2 * $tile_height + $spine) / 0.54) * 0.54}]
 set width  [expr {round(($end_west + $array_width + $end_east) / 0.054) * 0.054}]
@@ -197,29 +206,6 @@ foreach inst $weight_srams y [list $above $below] {
   $inst setPlacementStatus FIRM
 }
 
-# ---------------------------------------------------------------- pins
-# Ports stand on the west and east edges within the spine, on M4 and then M6,
-# because beside a tile row the top has no horizontal layer.
-proc place_spine_edge {ports edge} {
-  global tile_height spine tile_halo_y
-  set bottom [expr {$tile_height + $tile_halo_y + 0.5}]
-  set usable [expr {$spine - 2 * $tile_halo_y - 1.0}]
-  set on_m4 [expr {min([llength $ports], int($usable / 0.096))}]
-  set on_m6 [expr {[llength $ports] - $on_m4}]
-  if {$on_m6 * 0.128 > $usable} { error "$edge edge: [llength $ports] ports do not fit in the spine" }
-  set first [expr {round($bottom / 0.048) * 0.048 + 0.012}]
-  place_pin_row [lrange $ports 0 [expr {$on_m4 - 1}]] M4 $edge $first 0.096
-  if {$on_m6} {
-    set first [expr {round($bottom / 0.064) * 0.064 + 0.016}]
-    place_pin_row [lrange $ports $on_m4 end] M6 $edge $first 0.128
-  }
-}
-place_spine_edge [port_bits {s_axis_h_* core_clk core_rst_n axil_clk axil_rst_n irq scan_en scan_in* s_axil_*}] west
-place_spine_edge [port_bits {m_axis_w_* scan_out*}] east
-
-set unplaced [lmap bterm [$block getBTerms] { expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]} }]
-if {[llength $unplaced]} { error "ports without a pin: $unplaced" }
-
 # ---------------------------------------------------------------- taps
 tapcell -distance $tap_pitch -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $tile_halo_x -halo_width_y $tile_halo_y
@@ -259,6 +245,61 @@ add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# ---------------------------------------------------------------- pins
+# Ports stand on the west and east edges, on M4 and M6 in the spine, because
+# beside a tile row the top has no horizontal layer. Where the spine is too
+# low for them, the rest go on M6 beside the end SRAMs, which block only M1
+# to M4, nearest the spine first. Positions under the SRAMs' own M6 straps
+# are left out.
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      lappend straps [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+}
+
+proc edge_slots {low high offset step {straps {}}} {
+  set slots {}
+  for {set y [expr {ceil(($low - $offset) / $step) * $step + $offset}]} {$y <= $high} {set y [expr {$y + $step}]} {
+    set free 1
+    foreach strap $straps {
+      if {$y > [lindex $strap 0] - 0.08 && $y < [lindex $strap 1] + 0.08} { set free 0 }
+    }
+    if {$free} { lappend slots [format %.3f $y] }
+  }
+  return $slots
+}
+
+set spine_low  [expr {$tile_height + $tile_halo_y + 0.5}]
+set spine_high [expr {$tile_height + $spine - $tile_halo_y - 0.5}]
+set centre_y   [expr {$tile_height + $spine / 2}]
+set side_slots [concat [edge_slots [expr {$below + 0.5}] [expr {$below + $sram_height - 0.5}] 0.016 0.128 $straps] \
+                       [edge_slots [expr {$above + 0.5}] [expr {$above + $sram_height - 0.5}] 0.016 0.128 $straps]]
+set side_slots [lmap item [lsort -real -index 0 [lmap y $side_slots { list [expr {abs($y - $centre_y)}] $y }]] { lindex $item 1 }]
+set slots [concat [lmap y [edge_slots $spine_low $spine_high 0.012 0.096] { list M4 $y }] \
+                  [lmap y [edge_slots $spine_low $spine_high 0.016 0.128] { list M6 $y }] \
+                  [lmap y $side_slots { list M6 $y }]]
+
+proc place_edge {ports edge} {
+  global slots width
+  if {[llength $ports] > [llength $slots]} { error "$edge edge: [llength $ports] ports for [llength $slots] positions" }
+  set x [expr {$edge eq "west" ? 0 : $width}]
+  foreach port $ports slot [lrange $slots 0 [expr {[llength $ports] - 1}]] {
+    lassign $slot layer y
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+# The wide data buses come last, so that they are the ones that go beside the SRAMs.
+place_edge [port_bits {core_clk core_rst_n axil_clk axil_rst_n irq scan_en scan_in* s_axil_* s_axis_h_tvalid s_axis_h_tlast s_axis_h_tready s_axis_h_tdata*}] west
+place_edge [port_bits {scan_out* m_axis_w_tvalid m_axis_w_tready m_axis_w_tlast m_axis_w_tuser* m_axis_w_tdata*}] east
+
+set unplaced [lmap bterm [$block getBTerms] { expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]} }]
+if {[llength $unplaced]} { error "ports without a pin: $unplaced" }
+
 # ---------------------------------------------------------------- record
 set taps_placed [llength [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getName }] $tap_master]]
 set used [expr {$cell_area + $sram_area + $taps_placed * $tap_area}]
@@ -286,7 +327,8 @@ line up_wires $up_wires "" "up_* ports of the tile"
 line h_wires $h_wires "" "read data of one H SRAM word, west end to the sequencer"
 line scan_wires $scan_wires "" "one for each scan chain"
 line spine_wires $spine_wires "" "3 x $broadcast_wires + 4 x $up_wires + $h_wires + $scan_wires at the busiest cut"
-line tracks_per_um [format %.2f $tracks_per_um] /um "M4 at 0.048 um plus M6 at 0.064 um"
+line tracks_per_um [format %.2f $tracks_per_um] /um "M2 at 7 tracks a 0.27 um row, M4 at 0.048 um, M6 at 0.064 um"
+line track_share [format %.0f [expr {100 * $track_share}]] % "highest share at which global routing left no gcell edge short of tracks"
 line spine_tracks [format %.0f $tracks] "" [format "(%.2f - 2 x %.2f) um x %.2f /um, outside the tile halos" $spine $tile_halo_y $tracks_per_um]
 line spine_track_use [format %.1f [expr {100.0 * $spine_wires / $tracks}]] % "at most [format %.0f [expr {100 * $track_share}]] %"
 puts $record ""
@@ -295,7 +337,7 @@ line tile_pitch [format %.3f $pitch_x] um "tile width [format %.3f $tile_width] 
 line tile_channel [format %.3f $channel] um "pitch less tile width, at most 10 um"
 line array_width [format %.3f $array_width] um "8 x [format %.3f $pitch_x] - [format %.3f $channel]"
 line spine_height_min [format %.3f $spine_min] um [format "%d / %.2f / %.2f /um + 2 x %.2f, up to the %.2f um grid" $spine_wires $track_share $tracks_per_um $tile_halo_y $grid_y]
-line spine_height [format %.3f $spine] um "the larger of spine_height_min and the height for [expr {round(100 * $utilization)}] % utilization"
+line spine_height [format %.3f $spine] um $spine_rule
 line strip_width [format %.3f $strip_width] um [format "(%d pins x SDFHx1 + %d inputs x %d BUFx2) x 2 SRAMs / %.1f density / 2 SRAM heights = %.2f, at least 4" \
   $signal_pins $input_pins $hold_buffers $strip_density [expr {$strip_area / (2 * $sram_height)}]]
 line end_min [format %.3f $end_min] um [format "%.2f margin + %.2f SRAM + 2 x %.2f halo + %.2f strip" $edge_margin $sram_width $sram_halo $strip_width]

@@ -31,8 +31,7 @@ check_placement -verbose
 
 global_connect
 check_supplies
-# scan_out is a false path in functional mode, so it has no check there.
-check_constrained {scan_out*}
+check_constrained
 
 # ---------------------------------------------------------------- spine wires, measured
 # Signal nets with pins on both sides of a vertical cut, at a quarter, half

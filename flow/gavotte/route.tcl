@@ -17,8 +17,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build/global_ro
 estimate_parasitics -global_routing
 report_stage global_route
 
+# Setup is repaired with 15 ps in hand and with Vt swaps, because the hold
+# buffers and detailed routing took up to 25 ps from spine paths that met here.
 repair_design
-repair_timing -setup -setup_margin 5 -skip_vt_swap
+repair_timing -setup -setup_margin 15
+limit_slvt 0.20
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement

@@ -37,7 +37,7 @@ if {$source_stage eq "final"} {
 }
 
 # ---------------------------------------------------------------- views
-set tag [dict get {slow ss fast ff} $corners]
+set tag [dict get {slow ss fast ff typical tt} $corners]
 write_timing_model -library_name gavotte_tile_$tag -cell_name gavotte_tile $views/gavotte_tile_$tag.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/gavotte_tile.lef
