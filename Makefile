@@ -141,7 +141,7 @@ $(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- targets
 .PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
-        check-floorplan test-checks ci-flow runtime versions FORCE
+        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff FORCE
 
 all: tile top
 tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
@@ -176,5 +176,51 @@ runtime:
 
 versions:
 	@$(tool_versions)
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels.
+TOP_VIEW_FILES := $(TOP)/views/gavotte.lef $(TOP)/views/gavotte_ss.lib $(TOP)/views/gavotte_ff.lib $(TOP)/views/gavotte_tt.lib
+$(eval $(call hashed,$(TOP)/views.hash,$(TOP)/final.odb flow/gavotte/views.tcl))
+$(TOP_VIEW_FILES) &: $(TOP)/views.hash
+	$(call timed,$(TOP),views_ss,$(TOP_ENV) CORNERS=slow $(call layout,flow/gavotte/views.tcl))
+	$(call timed,$(TOP),views_ff,$(TOP_ENV) CORNERS=fast $(call layout,flow/gavotte/views.tcl))
+	$(call timed,$(TOP),views_tt,$(TOP_ENV) CORNERS=typical $(call layout,flow/gavotte/views.tcl))
+
+HANDOFF := $(BUILD_ROOT)/handoff
+handoff: gds $(TILE_VIEW_FILES) $(TILE_TT_VIEW) $(TOP_VIEW_FILES)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gavotte_tile $(HANDOFF)/gavotte
+	for corner in slow fast; do \
+	  $(TILE_ENV) CORNERS=$$corner HANDOFF=$(HANDOFF)/gavotte_tile $(call layout,flow/handoff.tcl) > $(HANDOFF)/gavotte_tile_$$corner.log 2>&1 || exit 1; \
+	  $(TOP_ENV) CORNERS=$$corner HANDOFF=$(HANDOFF)/gavotte $(call layout,flow/handoff.tcl) > $(HANDOFF)/gavotte_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TILE)/final.gds $(TILE)/views/gavotte_tile.lef $(TILE)/views/gavotte_tile_*.lib constraints/gavotte_tile_*.sdc $(HANDOFF)/gavotte_tile/
+	cp $(TOP)/final.gds $(TOP)/views/gavotte.lef $(TOP)/views/gavotte_*.lib constraints/gavotte_common.sdc \
+	   constraints/gavotte_func.sdc constraints/gavotte_shift.sdc $(HANDOFF)/gavotte/
+	@ls -l $(HANDOFF)/*
+
+# ---------------------------------------------------------------- sign-off
+# Flat timing of both levels from the sign-off outputs, each mode and corner.
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+flat-timing:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/gavotte TILE_OUT=$(SIGNOFF_OUT)/gavotte_tile \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(SIGNOFF_OUT)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -h "^flat_timing" $(SIGNOFF_OUT)/flat_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
+# The whole flow from a clean build, then the sign-off command at each level
+# and the project's own checks. Every step runs; the target fails if any did.
+signoff:
+	rm -rf $(TILE) $(TOP) $(SIGNOFF_OUT)
+	$(MAKE) layout handoff
+	@status=0; \
+	signoff run signoff/gavotte_tile.toml --out $(SIGNOFF_OUT)/gavotte_tile -j $(THREADS) || status=1; \
+	signoff run signoff/gavotte.toml --out $(SIGNOFF_OUT)/gavotte -j $(THREADS) || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-shift SCAN_LEVEL=gavotte_tile || status=1; \
+	$(MAKE) scan-shift SCAN_LEVEL=gavotte || status=1; \
+	exit $$status
 
 FORCE:
