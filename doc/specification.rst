@@ -484,17 +484,21 @@ Tile die                         55.44 x 114.24 um    aspect 2.1, on the track g
 Tile starting utilization        61.6%                target 62%
 Channels between tiles           2.16 um              tile pitch 57.60 um, at most 10 um
 Wires at the busiest spine cut   748                  3 x 120 broadcast + 4 x 61 up path + 128 H + 16 scan
-Central spine                    30.72 um             748 / 70% / 36.46 tracks per um (M4, M6) + halos
+Central spine                    26.88 um             748 / 48% / 62.38 tracks per um (M2, M4, M6) + halos
 End columns                      25.92 and 23.98 um   margin + 16.72 um SRAM + halos + 4 um strip
-Die                              508.5 x 259.2 um     aspect 1.96
-Top starting utilization         34.0%                target 56%, which would need a 12.48 um spine
+Die                              508.5 x 255.4 um     aspect 1.99
+Top starting utilization         36.9%                target 56%, which would need a 12.48 um spine
 ================================ ==================== =======================================================
 
 The central spine is set by its wires, not by the 56%. At its busiest cut,
 between a quarter's register stage and the centre, three copies of the
 120-wire broadcast, four of the 61-wire up path and the 128-bit H bus run
-side by side. A spine of 12.48 um would hold 290 such wires at 70% of the M4
-and M6 tracks. The miss and its figure are listed in signoff/pending.
+side by side. The spine's own cells fill about a quarter of its rows, so M2
+carries long wires as well as M4 and M6. Spines from 30.72 um down to 12.48 um
+were judged by global-route overflow (run r04): 26.88 um is the lowest at
+which no gcell edge is short of tracks, which puts the wires at 48% of the M2,
+M4 and M6 tracks, and 12.48 um does not route at all. The miss and its figure
+are listed in signoff/pending.
 
 7 Clocks, resets and modes
 ==========================

@@ -21,6 +21,7 @@ r02   gavotte_tile 2          placement    -45.5     -10.72     +17.2    n/a    
 r02   gavotte      2          placement    -65.2     -2.42      +18.2    n/a      n/a    2,635 (synth)
 r03   gavotte_tile 1          routed       +28.4     0          +8.2     0        0      3,742 (synth)
 r03   gavotte      1          routed       +5.7      0          +10.4    202      0      2,498 (synth)
+r04   gavotte      1          routed       +33.1     0          +11.8    712      0      2,497 (synth)
 ===== ============ ========== ============ ========= ========== ======== ======== ====== ================
 
 Hold is the worse of SS and FF. The top's overflow counts tracks above the
@@ -34,3 +35,5 @@ capacity that keeps a 25% reserve. DRC is the router's own count.
 - r02-first-placement.rst: both levels placed at two lanes, the top's
   utilization and its timing misses.
 - r03-one-lane-layout.rst: both levels routed to GDS at one lane.
+- r04-spine-attempts.rst: the top's central spine from 30.72 to 12.48 um,
+  judged by global-route overflow.
