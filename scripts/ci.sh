@@ -55,7 +55,7 @@ record() {
 }
 
 # ---------------------------------------------------------------- steps
-signoff_step design-top run signoff/gavotte.toml --only lock,design,bench,mutants --out build/signoff/ci-gavotte -j 4
+signoff_step design-top run signoff/gavotte.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gavotte -j 4
 signoff_step design-tile run signoff/gavotte_tile.toml --only lock,design,bench --out build/signoff/ci-gavotte_tile -j 4
 step flow make ci-flow THREADS="$threads"
 signoff_step early-tile run signoff/gavotte_tile.toml --early build/gavotte_tile/placed.def --out build/signoff/ci-tile-early
@@ -66,6 +66,8 @@ step floorplan-checks make check-floorplan THREADS="$threads"
 step floorplan-cases make test-checks THREADS="$threads"
 step check-cases make check-cases THREADS="$threads"
 step xcheck make xcheck
+step scan-shift-tile make scan-shift SCAN_LEVEL=gavotte_tile THREADS="$threads"
+step scan-shift-top make scan-shift SCAN_LEVEL=gavotte THREADS="$threads"
 
 # ---------------------------------------------------------------- summary
 passed=0
