@@ -304,3 +304,35 @@ proc limit_slvt {share {keep 20}} {
   puts [format "SLVT cells: %d of %d before, %d moved to LVT" $slvt $cells $swapped]
   return $swapped
 }
+
+# ---------------------------------------------------------------- dead buffers
+# Rewiring a net after repair (scan stitching) can leave chains of repair
+# buffers that drive nothing or are driven by nothing. They are removed, the
+# ends of a chain first, until none is left.
+proc remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]] || [$inst isFixed]} continue
+      set input  [$inst findITerm A]
+      set output [$inst findITerm Y]
+      if {$input eq "NULL" || $output eq "NULL"} continue
+      set in_net  [$input getNet]
+      set out_net [$output getNet]
+      set loads [expr {$out_net eq "NULL" ? 0 : [llength [$out_net getITerms]] + [llength [$out_net getBTerms]] - 1}]
+      set drivers [expr {$in_net eq "NULL" ? 0 : [llength [$in_net getBTerms]] + [llength [lsearch -all -inline -not [lmap term [$in_net getITerms] { $term isOutputSignal }] 0]]}]
+      if {$loads > 0 && $drivers > 0} continue
+      odb::dbInst_destroy $inst
+      foreach net [list $in_net $out_net] {
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "remove_dead_buffers: $removed removed"
+}

@@ -3,6 +3,8 @@
 # ============================================================================
 # klayout -zz -rd top_gds=T.gds -rd block_gds="A.gds B.gds" -rd top_cell=NAME -rd output=O.gds -r merge_gds.py
 
+import os
+import re
 import sys
 
 import pya
@@ -11,10 +13,27 @@ layout = pya.Layout()
 layout.read(top_gds)
 placeholders = {cell.name for cell in layout.each_cell() if cell.is_empty()}
 
-# Cells of the same name merge on reading, so each empty block cell of the
-# top takes the layout of its block. The standard cells are the same in both.
+# Cells of the same name merge on reading. Each block cell of the top is
+# cleared first, since the top's stream may draw the block's abstract in it,
+# and then takes the layout of its block. The via cells that both streams
+# generate share names but not always shapes, so the block's own are renamed
+# after the block before the merge. Kit cells are the same in both.
+kit_cell = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 for path in block_gds.split():
-    layout.read(path)
+    block = pya.Layout()
+    block.read(path)
+    block_tops = {cell.name for cell in block.top_cells()}
+    for cell in list(block.each_cell()):
+        if cell.name not in block_tops and not kit_cell.search(cell.name) and layout.has_cell(cell.name):
+            block.rename_cell(cell.cell_index(), f"{sorted(block_tops)[0]}_{cell.name}")
+    for name in block_tops:
+        if layout.has_cell(name):
+            layout.cell(name).clear()
+            placeholders.add(name)
+    renamed = f"{output}.{os.path.basename(path)}"
+    block.write(renamed)
+    layout.read(renamed)
+    os.remove(renamed)
 
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [top_cell]:

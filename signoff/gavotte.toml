@@ -36,7 +36,18 @@ lib  = { slow = "build/gavotte_tile/views/gavotte_tile_ss.lib", typical = "build
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "scan_in*" = 0, "g_tile*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement; each chain reaches its tile's scan_in[0] through spine flops, which the RTL ties straight to scan_in[c]"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "lockup latch of the scan chain where it passes from the axil_clk segment into the core_clk flops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "byte offset within a 32-bit register; the register map is decoded by word"

@@ -95,6 +95,19 @@ foreach inst $srams {
   [$inst findITerm clk] connect $best
 }
 
+# The SRAM's clock pin loads a leaf as much as fifty registers do, which left
+# the clock slew at the wrapper registers beside it over 60 ps at TT. A buffer
+# of its own beside the pin takes that load off the leaf.
+foreach inst $srams {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set pin_x [expr {[$inst getOrient] eq "MY" ? [ord::dbu_to_microns [$box xMax]] + 1.0 : [ord::dbu_to_microns [$box xMin]] - 1.0}]
+  set pin_y [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/clk] -location [list $pin_x $pin_y] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+}
+detailed_placement
+
 # ---------------------------------------------------------------- timing behind the tree
 read_constraints_after_tree
 estimate_parasitics -placement

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/../lib.tcl
 
 open_stage clock
+remove_dead_buffers
 read_constraints_after_tree
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL*}
