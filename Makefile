@@ -204,7 +204,7 @@ SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 flat-timing:
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/gavotte TILE_OUT=$(SIGNOFF_OUT)/gavotte_tile \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(SIGNOFF_OUT)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	    $(call layout,scripts/flat_timing.tcl) > $(SIGNOFF_OUT)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -h "^flat_timing" $(SIGNOFF_OUT)/flat_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 

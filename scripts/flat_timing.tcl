@@ -1,7 +1,7 @@
 # ============================================================================
 # flat_timing.tcl : flat setup and hold across both levels
 # ============================================================================
-# sta flat_timing.tcl, with MODE (func, shift), CORNER (SS, FF), TOP_OUT and
+# Run by the layout tool or OpenSTA, with MODE (func, shift), CORNER (SS, FF), TOP_OUT and
 # TILE_OUT (the sign-off output folders of gavotte and gavotte_tile) in the
 # environment. Exit 0 only when setup and hold slack are both met.
 
@@ -39,8 +39,8 @@ if {[catch {
   }
 
   # ---------------------------------------------------------------- slack
-  set setup [sta::worst_slack_cmd max]
-  set hold  [sta::worst_slack_cmd min]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
   puts [format "flat_timing %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]

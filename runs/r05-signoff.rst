@@ -1,0 +1,66 @@
+.. ===========================================================================
+.. r05-signoff.rst : whole sign-off runs of both levels
+.. ===========================================================================
+
+=========================
+r05: sign-off of both levels
+=========================
+
+1 Runs
+======
+
+The sign-off command was run whole on each level, in both modes, at commit
+94d0ee1 of the RTL: ``signoff run signoff/gavotte_tile.toml --record`` on the
+routed tile, then ``signoff run signoff/gavotte.toml --record`` on the routed
+top with the tile's views. The tile took 29 minutes on 6 cores.
+
+2 Tile
+======
+
+The tile's verdict is::
+
+    SIGNOFF PASS gavotte_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+
+Its main figures are listed below.
+
+================================ =============== ==========
+Figure                           Measured        Limit
+================================ =============== ==========
+Setup slack, func SS             +31.1 ps        >= 0
+Hold slack, func FF              +8.1 ps         >= 0
+Setup slack, shift SS            +6,754 ps       >= 0
+Static IR drop                   0.25%           1%
+Clock skew / latency             18.2 / 257 ps
+Clock slew at TT                 25.0 ps         60 ps
+Lines / branches covered         99.3% / 96.3%   90%
+Mutants caught, all / control    90% / 95%       85% / 70%
+Power on the workload            7.78 mW
+Cells after routing              29,198
+================================ =============== ==========
+
+3 Top, first run
+================
+
+The first run of the top failed four checks, each on a fault of the flow or
+the configuration, and was stopped after them:
+
+- structure: the scan lockup latch and the byte-offset address bits were not
+  listed, and twelve repair buffers had undriven inputs, cut off when scan
+  stitching rewired their nets.
+- clocks: 64.7 ps of clock slew at TT (limit 60) at 56 wrapper registers of
+  the H SRAM, whose leaf also carried the SRAM's clock pin.
+- lvs: the tile was drawn unlike its own GDS in the top's GDS, because via
+  cells of the two streams shared names and merged.
+- equiv and rtl: the tiles' scan_in[0] pins, which the chains now reach
+  through spine flops while the RTL ties them to scan_in[c].
+
+All other checks passed, slack among them (36 of 36 items). The fixes are in
+commit 577e45b: dead buffers removed before global routing, a clock buffer of
+each SRAM's own, the tile's via cells renamed before the GDS merge, and the
+allowances and held pins in the configuration with their reasons.
+
+4 Top, second run
+=================
+
+TOP-SECOND-RUN
