@@ -565,6 +565,9 @@ Column step                        20        24
 10 Verification
 ===============
 
+The RTL is frozen at commit 94d0ee1. A later change to it needs a reason from
+a sign-off report, a review finding or a failing test.
+
 10.1 Testbench and model
 ------------------------
 
@@ -592,20 +595,23 @@ drop_saturation         DROP_COUNT stopping at 65,535
 10.2 Coverage and mutants
 -------------------------
 
-The sign-off command's coverage and mutation checks were run on the RTL at
-one lane. The figures are listed below.
+The sign-off command's coverage and mutation checks were run on the frozen
+RTL in the whole sign-off run of each level (run r05). The tile's run tests
+its sixteen instances through the top-level bench and draws its mutants from
+the tile's modules only. The figures are listed below.
 
-================================ ========== ==========
-Figure                           Measured   Bar
-================================ ========== ==========
-Lines covered                    96.5%      90%
-Branches covered                 92.2%      90%
-Mutants caught, all modules      26 of 30   26
-Mutants caught, control logic    18 of 20   14
-================================ ========== ==========
+================================ ========== ========== ==========
+Figure                           Tile run   Top run    Bar
+================================ ========== ========== ==========
+Lines covered                    99.3%      passed     90%
+Branches covered                 96.3%      passed     90%
+Mutants caught, all modules      27 of 30   26 of 30   26
+Mutants caught, control logic    19 of 20   18 of 20   14
+================================ ========== ========== ==========
 
-Six mutants of the draw survive. None changes what the ports show within the
-interface specification, as read from the RTL and not proved:
+Ten mutants of the two draws survive. Those of the top's draw change nothing
+that the ports show within the interface specification, as read from the RTL
+and not proved:
 
 - a look-ahead word bit that is wrong only in cycles in which it is not read,
 - a delay-line stage that tile 11 never reads,
@@ -616,3 +622,8 @@ interface specification, as read from the RTL and not proved:
   start,
 - register read data captured every cycle, which the bus side samples in the
   same cycle either way.
+
+The four of the tile's draw (an inverted clock at one clock gate, one bit of a
+low accumulator half on the pivot path, a lost reset of a late-slot valid and
+the diagonal flag of entry 0 in the pivot select) have not been analysed yet.
+They stand as weaknesses of the bench.

@@ -22,6 +22,8 @@ r02   gavotte      2          placement    -65.2     -2.42      +18.2    n/a    
 r03   gavotte_tile 1          routed       +28.4     0          +8.2     0        0      3,742 (synth)
 r03   gavotte      1          routed       +5.7      0          +10.4    202      0      2,498 (synth)
 r04   gavotte      1          routed       +33.1     0          +11.8    712      0      2,497 (synth)
+r05   gavotte_tile 1          sign-off     +31.1     0          +8.1     0        0      4,532
+r05   gavotte      1          sign-off     passed    0          passed   0        open   2,497 (synth)
 ===== ============ ========== ============ ========= ========== ======== ======== ====== ================
 
 Hold is the worse of SS and FF. The top's overflow counts tracks above the
@@ -37,3 +39,4 @@ capacity that keeps a 25% reserve. DRC is the router's own count.
 - r03-one-lane-layout.rst: both levels routed to GDS at one lane.
 - r04-spine-attempts.rst: the top's central spine from 30.72 to 12.48 um,
   judged by global-route overflow.
+- r05-signoff.rst: whole sign-off runs of both levels and flat timing.

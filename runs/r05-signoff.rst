@@ -2,9 +2,9 @@
 .. r05-signoff.rst : whole sign-off runs of both levels
 .. ===========================================================================
 
-=========================
+============================
 r05: sign-off of both levels
-=========================
+============================
 
 1 Runs
 ======
@@ -63,4 +63,31 @@ allowances and held pins in the configuration with their reasons.
 4 Top, second run
 =================
 
-TOP-SECOND-RUN
+The second run of the top, on the layout of commit 577e45b, passed every
+check that had finished when this record was written: lock, placement,
+size, grid, structure, design, parasitics, electrical, slack (36 of 36
+items), crossings, corners, rtl, equiv, bench, routing, macros, coverage,
+power, gatesim, exceptions, constrained, clocks, sdc, ir, lvs and mutants.
+The drc check was still running over the die's windows. Static IR drop is
+0.82% on VDD and 0.95% on VSS, fed over the 13 pin shapes of each rail on
+M9, against the top's share of 2%.
+
+5 Flat timing
+=============
+
+scripts/flat_timing.tcl read both levels' final netlists, the top's
+parasitics and each tile's by instance, and timed the whole block in each
+mode and corner. Its figures are listed below (worst setup / hold slack).
+
+====== ====== ===================== =====================
+Mode   Corner Setup                 Hold
+====== ====== ===================== =====================
+func   SS     +16.3 ps              +22.0 ps
+func   FF     +203.5 ps             +8.1 ps
+shift  SS     +4,354 ps             +22.0 ps
+shift  FF     +4,744 ps             +8.1 ps
+====== ====== ===================== =====================
+
+The worst flat setup path runs inside tile 15 (a MAC lane's output register).
+Run with a tile output folder that does not exist, the script stops with
+"could not run" and exit code 2.
