@@ -37,7 +37,7 @@ of that commit.
        horizontal tracks. Pipeline registers sit in the spine's rows.
      - Track count in the specification, section 6, and the top's
        global-route congestion map.
-     - open: spine set by wires, r03
+     - open: spine set by wires, 36.9% utilization, r04
    * - DR-2
      - With no end margin the snake's crossing (154 wires) and tile 0's weight
        output (77 wires) must enter M6 pins on the die boundary.
