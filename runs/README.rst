@@ -23,7 +23,7 @@ r03   gavotte_tile 1          routed       +28.4     0          +8.2     0      
 r03   gavotte      1          routed       +5.7      0          +10.4    202      0      2,498 (synth)
 r04   gavotte      1          routed       +33.1     0          +11.8    712      0      2,497 (synth)
 r05   gavotte_tile 1          sign-off     +31.1     0          +8.1     0        0      4,532
-r05   gavotte      1          sign-off     passed    0          passed   0        open   2,497 (synth)
+r05   gavotte      1          sign-off     +22.2     0          +11.1    0        26,600 4,269
 ===== ============ ========== ============ ========= ========== ======== ======== ====== ================
 
 Hold is the worse of SS and FF. The top's overflow counts tracks above the

@@ -63,14 +63,24 @@ allowances and held pins in the configuration with their reasons.
 4 Top, second run
 =================
 
-The second run of the top, on the layout of commit 577e45b, passed every
-check that had finished when this record was written: lock, placement,
-size, grid, structure, design, parasitics, electrical, slack (36 of 36
-items), crossings, corners, rtl, equiv, bench, routing, macros, coverage,
-power, gatesim, exceptions, constrained, clocks, sdc, ir, lvs and mutants.
-The drc check was still running over the die's windows. Static IR drop is
-0.82% on VDD and 0.95% on VSS, fed over the 13 pin shapes of each rail on
-M9, against the top's share of 2%.
+The second run of the top, on the layout of commit 577e45b, took 67 minutes
+on 8 cores, most of it in DRC over 266 of the die's 1,326 windows. Its
+verdict is::
+
+    SIGNOFF FAIL gavotte (not signed off): 28 passed; failed: drc;
+    not applicable: frozen, antenna, rebuilt, faults, record
+    fail rule/V6.S.1-2-3: 26600 of 'Min. spacing between V6 : 45nm' at
+    (13.69, 122.85) in gavotte ... (in the grid's via arrays, give
+    add_pdn_connect a wider -cut_pitch)
+
+Setup slack is +22.2 ps and hold slack +11.1 ps over both modes and all
+corners, with the tile timed by its views. Static IR drop is 0.82% on VDD and
+0.95% on VSS, fed over the 13 pin shapes of each rail on M9, against the top's
+share of 2%. The levels check accepts the tile's passing run. The one failure
+lies in the via arrays that join the top's M6 and M7 straps: their cuts stand
+closer than the 45 nm that rule V6.S.1-2-3 asks for. It is listed in
+signoff/pending, and the next layout gives those connections a wider cut
+pitch.
 
 5 Flat timing
 =============

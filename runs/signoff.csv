@@ -1,4 +1,18 @@
 name,figure,value
+gavotte,bench_bundle_cycles,1952
+gavotte,bench_column_step_cycles,20
+gavotte,cell_area_um2,4268.75
+gavotte,core_area_um2,101465
+gavotte,die_area_um2,129886
+gavotte,excepted_endpoints,0
+gavotte,exceptions,2
+gavotte,hold_slack_ns,0.011134
+gavotte,period_ns,0.941176
+gavotte,power_mw,161.248
+gavotte,setup_slack_ns,0.022215
+gavotte,synth_cells,16308
+gavotte,timed_endpoints,27968
+gavotte,wire_length_um,393432
 gavotte_tile,bench_bundle_cycles,1952
 gavotte_tile,bench_column_step_cycles,20
 gavotte_tile,cell_area_um2,4531.81

@@ -11,9 +11,10 @@ tiles (`gavotte_tile`) and a top level (`gavotte`) with four SRAMs.
 ![Routed top level: sixteen tiles in two rows around the spine, SRAMs upright in the widened ends](doc/gavotte_layout.png)
 
 **State: not signed off.** Both levels are routed to GDS at full size. The tile
-has SIGNOFF PASS. The top has passed every sign-off check that has finished.
-The top's starting utilization and the RVT share after leakage recovery are
-open, as listed below and in signoff/pending. The RTL is frozen at commit
+has SIGNOFF PASS. The top passes every sign-off check but DRC, which finds V6
+spacing markers in its grid's M6-M7 via arrays. That, the top's starting
+utilization and the RVT share after leakage recovery are open, as listed
+below and in signoff/pending. The RTL is frozen at commit
 94d0ee1.
 
 ## Targets and results
@@ -24,8 +25,8 @@ the layout of commit 577e45b.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +31.1 ps (sign-off), top: sign-off slack check passed in every mode and corner; flat +16.3 ps | r05 | met |
-| Hold, SS and FF, both modes | slack >= 0 | tile +8.1 ps (sign-off), top: passed in sign-off; flat +8.1 ps at FF | r05 | met |
+| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +31.1 ps (sign-off), top +22.2 ps (sign-off); flat +16.3 ps | r05 | met |
+| Hold, SS and FF, both modes | slack >= 0 | tile +8.1 ps (sign-off), top +11.1 ps (sign-off); flat +8.1 ps at FF | r05 | met |
 | Column step | <= 24 cycles | 20 cycles | bench workload | met |
 | Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload | met |
 | Starting utilization, tile | 62% | 61.7% | r03 | met |
@@ -35,7 +36,7 @@ the layout of commit 577e45b.
 | Static IR drop | tile 1%, top 2% | tile 0.25%, top 0.95% worst rail (fed at its 13 M9 pins) | r05 | met |
 | Size | about 450,000 cells | 414,679 at synthesis | r01, spec. 9 | met |
 | Flat timing across both levels | slack >= 0 | func SS +16.3 / +22.0 ps, func FF +203.5 / +8.1 ps, shift SS +4,354 / +22.0 ps, shift FF +4,744 / +8.1 ps (setup / hold) | r05 | met |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top: every check but drc passed, drc still running at this commit | r05 | open |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL on drc alone (V6 spacing in the grid's M6-M7 via arrays), 28 checks passed | r05 | open |
 
 ## Repository
 
