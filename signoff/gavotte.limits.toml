@@ -82,3 +82,10 @@ max = 2400
 [[goal]]
 figure = "bench_column_step_cycles" # FIGURE column_step_cycles: longest column step of the factorization
 max = 24
+
+# Outline at RTL freeze: 56% starting utilization of the top gives a central spine of
+# about 12.5 um, so 508.5 x 241.4 um (122,740 um2) from the frozen design's areas,
+# with room for the spine's own registers to change by a few hundred um2
+[[goal]]
+figure = "die_area_um2"
+max = 123500

@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 62% starting utilization gives 55.44 x 114.24 um (6,333 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 6350
