@@ -177,26 +177,7 @@ runtime:
 versions:
 	@$(tool_versions)
 
-# ---------------------------------------------------------------- hand-off views
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels.
-TOP_VIEW_FILES := $(TOP)/views/gavotte.lef $(TOP)/views/gavotte_ss.lib $(TOP)/views/gavotte_ff.lib $(TOP)/views/gavotte_tt.lib
-$(eval $(call hashed,$(TOP)/views.hash,$(TOP)/final.odb flow/gavotte/views.tcl))
-$(TOP_VIEW_FILES) &: $(TOP)/views.hash
-	$(call timed,$(TOP),views_ss,$(TOP_ENV) CORNERS=slow $(call layout,flow/gavotte/views.tcl))
-	$(call timed,$(TOP),views_ff,$(TOP_ENV) CORNERS=fast $(call layout,flow/gavotte/views.tcl))
-	$(call timed,$(TOP),views_tt,$(TOP_ENV) CORNERS=typical $(call layout,flow/gavotte/views.tcl))
-
-HANDOFF := $(BUILD_ROOT)/handoff
-handoff: gds $(TILE_VIEW_FILES) $(TILE_TT_VIEW) $(TOP_VIEW_FILES)
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gavotte_tile $(HANDOFF)/gavotte
-	for corner in slow fast; do \
-	  $(TILE_ENV) CORNERS=$$corner HANDOFF=$(HANDOFF)/gavotte_tile $(call layout,flow/handoff.tcl) > $(HANDOFF)/gavotte_tile_$$corner.log 2>&1 || exit 1; \
-	  $(TOP_ENV) CORNERS=$$corner HANDOFF=$(HANDOFF)/gavotte $(call layout,flow/handoff.tcl) > $(HANDOFF)/gavotte_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(TILE)/final.gds $(TILE)/views/gavotte_tile.lef $(TILE)/views/gavotte_tile_*.lib constraints/gavotte_tile_*.sdc $(HANDOFF)/gavotte_tile/
-	cp $(TOP)/final.gds $(TOP)/views/gavotte.lef $(TOP)/views/gavotte_*.lib constraints/gavotte_common.sdc \
-	   constraints/gavotte_func.sdc constraints/gavotte_shift.sdc $(HANDOFF)/gavotte/
-	@ls -l $(HANDOFF)/*
+include flow/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
 # Flat timing of both levels from the sign-off outputs, each mode and corner.
