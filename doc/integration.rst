@@ -6,39 +6,262 @@
 Gavotte-MUD integration notes
 =============================
 
-1 Instances and clocks
-======================
-
-The SoC carries four instances of ``gavotte``, one per 100 MHz carrier. Each
-needs core_clk at 1.0625 GHz and axil_clk at half that frequency, divided
-outside the block from the same source so that their rising edges are aligned.
-Both enter on the west edge. The SDC of the block states the phase relation,
-and the integrator's clock tree must keep it at the block's pins within the
-uncertainty of the block's constraints (28 ps setup, 8 ps hold).
-
-2 Resets
+1 Design
 ========
 
-core_rst_n and axil_rst_n are synchronous to their own clocks and active low.
-The SoC's reset controller must assert core_rst_n for at least 16 core cycles
-and axil_rst_n for at least 4 bus cycles. They may be asserted and released in
-any order. After a core reset, software must write NOISE_VAR and set
-CONTROL.ENABLE again, because every register returns to its reset value.
+Gavotte-MUD is delivered as one hard macro, ``gavotte``, which holds sixteen
+instances of the hardened tile ``gavotte_tile`` and four fakeram_256x128
+SRAMs. The SoC carries four instances of ``gavotte``, one per 100 MHz
+carrier. The top routes on M1 to M7 and carries its power grid on M8 and M9,
+and its abstract blocks every layer up to M9, so the SoC routes around it.
 
-3 Streams
-=========
+``make handoff`` writes the views of both levels into build/handoff/gavotte/
+and build/handoff/gavotte_tile/ and lists them in build/handoff/MANIFEST.txt,
+with the make target that wrote each one. The databases handed off are named
+by HANDOFF_TILE and HANDOFF_TOP in flow/handoff.mk. They are the closed
+databases build/gavotte_tile/ and build/gavotte/ until the leakage-recovered
+ones exist, and the manifest records which were used by their sha256.
 
-The channel estimator sits across the die and must meet the 425 ps input and
-output budgets of the channel-estimate stream at the block's west edge. The
-equalizer is adjacent to the east edge and has 375 ps each way. The equalizer
-must discard an unfinished weight bundle when it sees a beat with
-m_axis_w_tuser[5] high, and must scale each weight by 2\ :sup:`-(e+15)` with e
-from m_axis_w_tuser[4:0].
+2 Pins
+======
 
-4 Power and test
+2.1 Signal pins
+---------------
+
+Every signal pin of the top is on M4, on the west or the east edge, within
+the height of the central spine. The pins are listed below with their span
+along the edge, counted from the die's lower left corner. The table was typed
+from the output of ``make handoff-top-pins`` (scripts/pin_table.tcl) on the
+closed top database of 508.52 x 255.42 um (build/gavotte/final.odb, sha256
+7be96236). A new layout of the top moves these positions, and the table
+written with each hand-off (build/handoff/gavotte/gavotte_pins.rst) is then
+the one that holds.
+
+===================== ====== ==== ==== ===== ========= =======
+Port                  Dir    Bits Edge Layer From (um) To (um)
+===================== ====== ==== ==== ===== ========= =======
+core_clk              input  1    west M4    115.31    115.31
+core_rst_n            input  1    west M4    115.40    115.40
+axil_clk              input  1    west M4    115.50    115.50
+axil_rst_n            input  1    west M4    115.60    115.60
+irq                   output 1    west M4    115.69    115.69
+scan_en               input  1    west M4    115.79    115.79
+scan_in[15:0]         input  16   west M4    115.88    117.32
+s_axil_araddr[7:0]    input  8    west M4    117.42    118.09
+s_axil_arready        output 1    west M4    118.19    118.19
+s_axil_arvalid        input  1    west M4    118.28    118.28
+s_axil_awaddr[7:0]    input  8    west M4    118.38    119.05
+s_axil_awready        output 1    west M4    119.15    119.15
+s_axil_awvalid        input  1    west M4    119.24    119.24
+s_axil_bready         input  1    west M4    119.34    119.34
+s_axil_bresp[1:0]     output 2    west M4    119.44    119.53
+s_axil_bvalid         output 1    west M4    119.63    119.63
+s_axil_rdata[31:0]    output 32   west M4    119.72    122.70
+s_axil_rready         input  1    west M4    122.80    122.80
+s_axil_rresp[1:0]     output 2    west M4    122.89    122.99
+s_axil_rvalid         output 1    west M4    123.08    123.08
+s_axil_wdata[31:0]    input  32   west M4    123.18    126.16
+s_axil_wready         output 1    west M4    126.25    126.25
+s_axil_wstrb[3:0]     input  4    west M4    126.35    126.64
+s_axil_wvalid         input  1    west M4    126.73    126.73
+s_axis_h_tvalid       input  1    west M4    126.83    126.83
+s_axis_h_tlast        input  1    west M4    126.92    126.92
+s_axis_h_tready       output 1    west M4    127.02    127.02
+s_axis_h_tdata[127:0] input  128  west M4    127.12    139.31
+scan_out[15:0]        output 16   east M4    115.31    116.75
+m_axis_w_tvalid       output 1    east M4    116.84    116.84
+m_axis_w_tready       input  1    east M4    116.94    116.94
+m_axis_w_tlast        output 1    east M4    117.04    117.04
+m_axis_w_tuser[5:0]   output 6    east M4    117.13    117.61
+m_axis_w_tdata[127:0] output 128  east M4    117.71    129.90
+===================== ====== ==== ==== ===== ========= =======
+
+2.2 Tile pins
+-------------
+
+The tile's pins are on M5 at its spine edge (south as drawn) and on M4 at its
+east and west edges. They matter only to those who time or check the top
+flat, and are listed in build/handoff/gavotte_tile/gavotte_tile_pins.rst.
+
+3 Clocks
+========
+
+Both clocks enter on the west edge. axil_clk is core_clk divided by 2 outside
+the block from the same source, and the rising edges of the two must be
+aligned at the block's pins. The block's constraints create both clocks on
+their ports with their first rising edge at 0 and time the paths between
+them as ordinary synchronous paths, so the SoC's clock tree must keep that
+alignment at the pins within the uncertainty of the block's constraints
+(28 ps setup, 8 ps hold). The clocks of each mode are listed below.
+
+========= ============= ============= ================================
+Clock     Functional    Scan shift    Relation at the pins
+========= ============= ============= ================================
+core_clk  941.176 ps    10,000 ps     reference
+axil_clk  1,882.352 ps  10,000 ps     core_clk / 2, rising edges aligned
+========= ============= ============= ================================
+
+The insertion delay from each clock pin to the block's registers, as the
+hand-off Liberty of each corner gives it (rising edge, early and late, at the
+smallest input transition of the table), is listed below (``make
+handoff-top-ss``, ``-tt`` and ``-ff``).
+
+====== ==================== ====================
+Corner core_clk (ps)        axil_clk (ps)
+====== ==================== ====================
+SS     543.9 to 702.7       694.1 to 713.9
+TT     391.0 to 500.2       482.7 to 495.7
+FF     303.4 to 385.6       361.4 to 370.9
+====== ==================== ====================
+
+4 Resets
+========
+
+core_rst_n and axil_rst_n are synchronous to their own clocks and active
+low. The SoC's reset controller must meet the lengths below, and may assert
+and release the two in any order (Gavotte-MUD interface specification,
+section 7.2). The core reset is registered at the west pin and acts at most
+three core cycles after it. After a core reset, software must write
+NOISE_VAR and set CONTROL.ENABLE again, because every register returns to its
+reset value.
+
+=========== ========= ================== ==================================
+Reset       Clock     Minimum assertion  Budget outside the block
+=========== ========= ================== ==================================
+core_rst_n  core_clk  16 cycles          470.588 ps (half a period)
+axil_rst_n  axil_clk  4 cycles           941.176 ps (half a period)
+=========== ========= ================== ==================================
+
+5 Power
+=======
+
+The tile's grid has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch.
+The top adds M7 straps over everything, M8 straps at 20 um and M9 straps at
+40 um, and joins each tile from M7 to its M6 straps. The grid is fed at the
+top's M9 pins, 13 shapes for each rail at a 40 um pitch (``make
+handoff-top-pins``), which stand for the SoC's bump array. The drop was
+analysed with these points as ideal sources, so the SoC must feed them from
+bumps or straps of at least that strength.
+
+The static IR-drop limit of 3% per rail is shared between the levels as
+listed below, with the drop measured at sign-off (run r05).
+
+============ ========== =================================
+Level        Share      Measured
+============ ========== =================================
+gavotte_tile 1%         0.25%
+gavotte      2%         0.82% on VDD, 0.95% on VSS
+============ ========== =================================
+
+The analysis takes 3 mW for each SRAM. The tile drew 7.78 mW on the
+testbench's workload (run r05).
+
+6 Timing views
+==============
+
+6.1 Views
+---------
+
+Every timing view is written from the routed database in a session that
+loads one corner alone, after the parasitics are extracted in that session.
+The views of each level and what each leaves out are listed below.
+
+=============== ====================== =================================================================
+View            Corners or modes       Leaves out
+=============== ====================== =================================================================
+Liberty         SS, TT, FF             the board's driving cell, and the shift mode as such, since the
+                                       shift paths are modelled at the functional periods with scan_en free
+SPEF            SS, TT, FF             the tiles' own nets, which are in the tile's SPEF
+Verilog netlist one                    fillers, decaps, taps and supply connections
+LEF abstract    one                    every shape but pins; all layers up to M9 (M6 at the tile) are
+                                       blocked over the whole die
+SDC             func, shift            nothing of the block's own constraints; it holds only for the
+                                       block's own netlist, because each port budget names a register
+                                       clock pin of that netlist as its reference
+GDS             one                    the SRAMs' layout, for which the kit ships an empty cell
+=============== ====================== =================================================================
+
+6.2 Estimates
+-------------
+
+The kit ships only a typical Liberty view of fakeram_256x128, which the top
+times at every corner with a derate of 10% either way. The top's Liberty
+views at SS, TT and FF rest on it and are marked as estimates in the
+manifest. The tile's views do not.
+
+6.3 Notes on the views
+----------------------
+
+- The SDC of each mode is written out from the database after the project's
+  own SDC has been read there, so the port budgets, which count from the
+  mean clock arrival at the registers, appear as plain values against a
+  reference pin. At the top these are a register of the broadcast pipe for
+  core_clk and a register of the AXI4-Lite interface for axil_clk. The SDC
+  keeps the board's driving cell (BUFx4_ASAP7_75t_R) and a load of 10 fF on
+  every port. ``make handoff`` reads each written SDC against the level's
+  netlist and SS Liberty and stops on any warning or error
+  (scripts/check_sdc_reads.tcl).
+- ASAP7 has one set of extraction rules, so the three SPEF files of a level
+  carry the same parasitics up to rounding in the last digit.
+- The SS view of the top (``make handoff-top-ss``) limits the transition at
+  axil_clk to 32 ps, where every other pin allows 300 ps or more. The model writer lowered it for
+  paths into the read-response registers of the AXI4-Lite interface. Its
+  cause has not been analysed, and the limit stands until it is.
+- Flat timing of the block needs the top's netlist and SPEF, the tile's
+  netlist, and the tile's SPEF read once for each of the sixteen instances,
+  as scripts/flat_timing.tcl does.
+
+7 Scan and shift mode
+=====================
+
+The top has sixteen scan chains, which enter on scan_in[15:0] at the west
+edge and leave on scan_out[15:0] at the east edge. Chain c runs through a
+share of the spine's core-domain registers and then through tile c's two
+chains. The AXI4-Lite domain's registers form one segment behind a lockup
+latch, in chain 8. Scan uses ASAP7 SDFH flops, which have only QN, so a chain
+inverts when it passes an odd number of them. The chains, from
+build/gavotte/scan_chains.txt (``make top``, placement stage), are listed
+below.
+
+=================================== ====== ============= =========
+Chains                              Flops  Lockup latch  Inverting
+=================================== ====== ============= =========
+0, 2, 5, 10, 13                     5,378  none          no
+8                                   5,378  one           no
+1, 3, 4, 6, 7, 9, 11, 12, 14, 15    5,379  none          yes
+=================================== ====== ============= =========
+
+The chains are shifted with scan_en held at 1 and both clock ports at 10 ns
+(100 MHz), rising edges aligned. In this mode every port has 30% of the
+period (3,000 ps) outside the block, each way.
+
+8 Port budgets
+==============
+
+Port budgets count from the mean clock arrival at the block's registers.
+The budgets of the functional mode are listed below, from
+signoff/gavotte.toml and constraints/gavotte_func.sdc. Every minimum delay is
+0, and every port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF.
+
+================================ ========= ============================ ===================================
+Ports                            Clock     Budget outside the block     Peer
+================================ ========= ============================ ===================================
+s_axis_h_*                       core_clk  425 ps, in and out           channel estimator, across the die
+m_axis_w_*                       core_clk  375 ps, in and out           equalizer, beside the east edge
+s_axil_*                         axil_clk  940 ps, in and out           register bus
+irq, core_rst_n                  core_clk  470.588 ps (half a period)   interrupt and reset controllers
+axil_rst_n                       axil_clk  941.176 ps (half a period)   reset controller
+scan_en, scan_in, scan_out       core_clk  470.588 ps (half a period)   tester
+================================ ========= ============================ ===================================
+
+Inside the block, the tile's ports are given 65% of the core period
+(611.764 ps) outside the tile each way in the functional mode and 30% in the
+shift mode, which is the team's split of the top's period between the spine
+and the tile. The receiver's rules for the weight stream (cut bundles and the
+block exponent) are in the Gavotte-MUD interface specification, section 4.
+
+9 Sign-off state
 ================
 
-The block's grid is fed on M9 at points that stand for the SoC's bump array at
-a 40 um pitch. The static IR-drop limit of 3% per rail is shared as 1% for each
-tile and 2% for the top level. The sixteen scan chains enter on the west edge
-and leave on the east edge, and are shifted at 100 MHz with scan_en high.
+The views are handed off from databases whose sign-off state is changing.
+For what is not signed off, see the README's open items.
