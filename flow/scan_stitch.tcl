@@ -147,10 +147,8 @@ if {$::env(LEVEL) eq "gavotte_tile"} {
 
 # ---------------------------------------------------------------- top
 # Chain c runs from scan_in[c] through a share of the spine's core-domain
-# flops into tile c, whose two chains the RTL joins, and ends on one spine
-# flop at the east edge, which drives scan_out[c]. The spine is cut into
-# eight bands under the tile columns; each band feeds the chains of the
-# upper and the lower tile of its column.
+# flops, through tile c, whose two chains the RTL joins, and through the rest
+# of its share to scan_out[c].
 if {$::env(LEVEL) eq "gavotte"} {
   set tiles {}
   foreach inst [$block getInsts] {
@@ -183,40 +181,37 @@ if {$::env(LEVEL) eq "gavotte"} {
     set axil_chain [lindex [lsort -real -index 0 $nearest] 0 1]
   }
 
-  # The sixteen core-domain flops nearest the east edge end the chains. The
-  # long wire from a west tile across the die then ends on a flop, with a
-  # whole period, and scan_out[c] leaves a flop beside its pin. Note that the
-  # SI setup check of SDFH has no condition on SE, so that wire is timed in
-  # functional mode too.
-  if {[llength $core] < 16} { error "scan stitch: fewer than 16 core-domain flops in the spine" }
-  set by_x [lmap item [lsort -integer -index 0 [lmap inst $core { list [lindex [centre $inst] 0] $inst }]] { lindex $item 1 }]
-  set last_flops [lrange $by_x end-15 end]
-  set core [lrange $by_x 0 end-16]
+  # Each chain runs from west to east along a lane of its own: the core-domain
+  # flops are split by height into sixteen lanes of equal count, the lower
+  # eight for the lower row's chains and the upper eight for the upper row's.
+  # A chain starts at the west end of its lane beside its scan_in pin, turns
+  # into its tile where it passes the tile's scan_in pin, and ends on the
+  # east end of its lane beside its scan_out pin, so that no chain crosses
+  # the die on a single wire.
+  if {[llength $core] < 32} { error "scan stitch: fewer than 32 core-domain flops in the spine" }
+  set by_y [lmap item [lsort -integer -index 0 [lmap inst $core { list [lindex [centre $inst] 1] $inst }]] { lindex $item 1 }]
+  set lane_chains {8 9 10 11 12 13 14 15 0 1 2 3 4 5 6 7}
 
   set total [expr {[llength $core] + [llength $axil]}]
   set quota {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set share [expr {($total * ($chain + 1)) / 16 - ($total * $chain) / 16}]
-    if {$chain == $axil_chain} { set share [expr {max(0, $share - [llength $axil])}] }
+  foreach chain $lane_chains {
+    set lane [llength $quota]
+    set share [expr {($total * ($lane + 1)) / 16 - ($total * $lane) / 16}]
+    if {$chain == $axil_chain} { set share [expr {max(1, $share - [llength $axil])}] }
     lappend quota $share
   }
   set spare [expr {[llength $core] - [tcl::mathop::+ {*}$quota]}]
   lset quota 0 [expr {[lindex $quota 0] + $spare}]
 
-  set segments {}
+  set lanes {}
   set first 0
-  for {set column 0} {$column < 8} {incr column} {
-    set upper [expr {7 - $column}]
-    set lower [expr {8 + $column}]
-    set count [expr {[lindex $quota $upper] + [lindex $quota $lower]}]
-    set band [lrange $by_x $first [expr {$first + $count - 1}]]
+  foreach chain $lane_chains count $quota {
+    set lane [lrange $by_y $first [expr {$first + $count - 1}]]
     incr first $count
-    set band [lmap item [lsort -integer -decreasing -index 0 [lmap inst $band { list [lindex [centre $inst] 1] $inst }]] { lindex $item 1 }]
-    dict set segments $upper [lrange $band 0 [expr {[lindex $quota $upper] - 1}]]
-    dict set segments $lower [lrange $band [lindex $quota $upper] end]
+    dict set lanes $chain [lmap item [lsort -integer -index 0 [lmap inst $lane { list [lindex [centre $inst] 0] $inst }]] { lindex $item 1 }]
   }
 
-  # Tile chain lengths from the tile's own stitch record.
+  # Tile chain lengths from the tile's own stitch record
   set tile_record [file dirname $::env(TILE_VIEWS)]/scan_chains.txt
   set tile_flops {}
   set channel [open $tile_record]
@@ -225,17 +220,6 @@ if {$::env(LEVEL) eq "gavotte"} {
   }
   close $channel
   if {[llength $tile_flops] != 2} { error "scan stitch: $tile_record does not give two tile chains" }
-
-  # Last flops in the order of the scan_out pins along the east edge
-  set pin_order {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    set pin [lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0]
-    lappend pin_order [list $chain [[$pin getBBox] yMin]]
-  }
-  set pin_order [lsort -integer -index 1 $pin_order]
-  set flop_order [lsort -integer -index 1 [lmap inst $last_flops { list $inst [lindex [centre $inst] 1] }]]
-  set last_flop {}
-  foreach pin $pin_order flop $flop_order { dict set last_flop [lindex $pin 0] [lindex $flop 0] }
 
   for {set chain 0} {$chain < 16} {incr chain} {
     set head [port_net scan_in\[$chain\]]
@@ -261,23 +245,34 @@ if {$::env(LEVEL) eq "gavotte"} {
       set latches 1
     }
 
-    set spine [serpentine [dict get $segments $chain] 5.4]
+    # Flops west of the tile's scan_in pin come before the tile, the rest
+    # after it. At least one flop follows the tile, so that scan_out leaves
+    # a flop beside its pin.
     set tile [dict get $tiles $chain]
-    reconnect [$tile findITerm scan_in\[0\]] [chain_flops $spine $head]
-    foreach inst $spine { lappend order [list $chain [$inst getName]] }
+    set pin_box [[lindex [[[$tile getMaster] findMTerm scan_in\[0\]] getMPins] 0] getBBox]
+    set tile_box [$tile getBBox]
+    set tile_x [expr {[$tile getOrient] in {MY R180} ? [$tile_box xMax] - [$pin_box xMax] : [$tile_box xMin] + [$pin_box xMin]}]
+    set lane [dict get $lanes $chain]
+    set west {}
+    set east {}
+    foreach inst $lane { if {[lindex [centre $inst] 0] < $tile_x} { lappend west $inst } else { lappend east $inst } }
+    if {![llength $east]} {
+      set east [lrange $west end end]
+      set west [lrange $west 0 end-1]
+    }
+
+    reconnect [$tile findITerm scan_in\[0\]] [chain_flops $west $head]
+    foreach inst $west { lappend order [list $chain [$inst getName]] }
     lappend order [list $chain "[$tile getName] chain 0, [lindex $tile_flops 0] flops"]
     lappend order [list $chain "[$tile getName] chain 1, [lindex $tile_flops 1] flops"]
 
-    # The tile's chain output leaves the port for the last flop's SI.
-    set last [dict get $last_flop $chain]
     set tile_out [$tile findITerm scan_out\[1\]]
     set link [odb::dbNet_create $block scan_tile_${chain}_out]
     reconnect $tile_out $link
-    reconnect [$last findITerm SI] $link
-    drive_port scan_out\[$chain\] [output_net $last QN]
-    lappend order [list $chain [$last getName]]
+    drive_port scan_out\[$chain\] [chain_flops $east $link]
+    foreach inst $east { lappend order [list $chain [$inst getName]] }
 
-    set count [expr {[llength $members] + [llength $spine] + [tcl::mathop::+ {*}$tile_flops] + 1}]
+    set count [expr {[llength $members] + [llength $lane] + [tcl::mathop::+ {*}$tile_flops]}]
     lappend chains [list $chain scan_in\[$chain\] scan_out\[$chain\] $count $latches]
   }
 }
