@@ -25,27 +25,42 @@ step() {
   record "$name" "$status" $(( $(date +%s) - start ))
 }
 
-# A sign-off step must also end on SIGNOFF PARTIAL or SIGNOFF PASS.
-signoff_step() {
+# A sign-off step must also end on SIGNOFF PARTIAL or SIGNOFF PASS. Its
+# result goes to a status file, so that two can run side by side.
+signoff_run() {
   local name=$1
   shift
   local start=$(date +%s)
+  local status=1
+  rm -f "$logs/$name.status"
   echo
   echo "==== $name: signoff $*"
   if ! command -v signoff > /dev/null; then
     echo "the signoff command is not installed" | tee "$logs/$name.log"
-    record "$name" 127 0
-    return
-  fi
-  signoff "$@" 2>&1 | tee "$logs/$name.log"
-  local status=${PIPESTATUS[0]}
-  local verdict=$(grep -v '^[[:space:]]*$' "$logs/$name.log" | tail -1)
-  if [ "$status" -eq 0 ] && [[ $verdict =~ ^SIGNOFF\ (PARTIAL|PASS) ]]; then
-    record "$name" 0 $(( $(date +%s) - start ))
+    status=127
   else
-    echo "$name: exit $status, last line '$verdict'"
-    record "$name" 1 $(( $(date +%s) - start ))
+    signoff "$@" > "$logs/$name.log" 2>&1
+    local exit_status=$?
+    local verdict=$(grep -v '^[[:space:]]*$' "$logs/$name.log" | tail -1)
+    if [ "$exit_status" -eq 0 ] && [[ $verdict =~ ^SIGNOFF\ (PARTIAL|PASS) ]]; then
+      status=0
+    else
+      echo "$name: exit $exit_status, last line '$verdict'"
+    fi
   fi
+  echo "$status $(( $(date +%s) - start ))" > "$logs/$name.status"
+}
+
+collect() {
+  local name=$1 status seconds
+  cat "$logs/$name.log"
+  if ! read -r status seconds < "$logs/$name.status"; then status=1; seconds=0; fi
+  record "$name" "$status" "$seconds"
+}
+
+signoff_step() {
+  signoff_run "$@"
+  collect "$1"
 }
 
 record() {
@@ -55,8 +70,12 @@ record() {
 }
 
 # ---------------------------------------------------------------- steps
-signoff_step design-top run signoff/gavotte.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gavotte -j 4
-signoff_step design-tile run signoff/gavotte_tile.toml --only lock,design,bench --out build/signoff/ci-gavotte_tile -j 4
+# Bench, coverage and mutants of both draws, side by side
+signoff_run design-top run signoff/gavotte.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gavotte -j 7 &
+signoff_run design-tile run signoff/gavotte_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gavotte_tile -j 7 &
+wait
+collect design-top
+collect design-tile
 step flow make ci-flow THREADS="$threads"
 signoff_step early-tile run signoff/gavotte_tile.toml --early build/gavotte_tile/placed.def --out build/signoff/ci-tile-early
 step top-synth make top-synth THREADS="$threads"
