@@ -235,6 +235,8 @@ module gavotte_tb;
   bit     r_hold;
   logic [1:0]  r_hold_resp;
   logic [31:0] r_hold_data;
+  logic   bvalid_previous;
+  logic   rvalid_previous;
   longint aw_cycle;
   longint w_cycle;
   longint ar_cycle;
@@ -477,6 +479,15 @@ module gavotte_tb;
           (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
            s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
         fail("AXI4-Lite ready or valid output high during the bus reset");
+
+      // A response already on the bus may stay for the grace cycles, but one
+      // that rises after the reset was sampled answers an abandoned request.
+      if (axil_low_run > 1 && s_axil_bvalid === 1'b1 && bvalid_previous !== 1'b1)
+        fail("write response raised during the bus reset");
+      if (axil_low_run > 1 && s_axil_rvalid === 1'b1 && rvalid_previous !== 1'b1)
+        fail("read response raised during the bus reset");
+      bvalid_previous = s_axil_bvalid;
+      rvalid_previous = s_axil_rvalid;
       aw_open = 1'b0;
       w_open  = 1'b0;
       ar_open = 1'b0;
@@ -486,6 +497,8 @@ module gavotte_tb;
       read_saw_reset  = 1'b0;
       return;
     end
+    bvalid_previous = s_axil_bvalid;
+    rvalid_previous = s_axil_rvalid;
     if (core_low_run > AXIL_GRACE &&
         (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
       fail("AXI4-Lite ready high during the core reset");
@@ -1718,6 +1731,27 @@ module gavotte_tb;
       reg_expect(REG_CONTROL, 32'h1, "CONTROL over bus resets");
     end
 
+    // Bus reset in each bus cycle after a read and a write are taken, so that
+    // one reset is first sampled in the cycle that raises their responses.
+    // The write carries the value NOISE_VAR holds, whether it acts or not.
+    for (int lag = 0; lag <= 6; lag++) begin
+      job = make_job(REG_NOISE_VAR);
+      job.leave_response = 1'b1;
+      post_read(job);
+      job = make_job(REG_NOISE_VAR, noise_shadow);
+      job.leave_response = 1'b1;
+      post_write(job);
+      wait_write();
+      wait_read();
+      check(write_taken && read_taken, $sformatf("lag %0d: request not taken", lag));
+      repeat (lag) axil_align();
+      axil_reset(AXIL_RESET_MIN);
+      wait_cycles(20);
+      check(s_axil_bvalid === 1'b0 && s_axil_rvalid === 1'b0,
+            $sformatf("lag %0d: response after the bus reset", lag));
+      reg_expect(REG_NOISE_VAR, noise_shadow, "NOISE_VAR after an abandoned write of its own value");
+    end
+
     // The bundle crossed every bus reset
     wait_outputs(1, bundle_timeout, "bundle across bus resets");
     reg_expect(REG_BUNDLE_COUNT, 1, "BUNDLE_COUNT over bus resets");
@@ -2009,6 +2043,8 @@ module gavotte_tb;
     read_saw_reset  = 1'b0;
     b_hold          = 1'b0;
     r_hold          = 1'b0;
+    bvalid_previous = 1'b0;
+    rvalid_previous = 1'b0;
     aw_cycle        = 0;
     w_cycle         = 0;
     ar_cycle        = 0;
