@@ -4,7 +4,7 @@
     "rtl/gavotte_pkg.sv",
     "rtl/gavotte.sv",
     "rtl/gavotte_axil_if.sv",
-    "rtl/gavotte_bcast_pipe.sv",
+    "rtl/gavotte_bcast_stage.sv",
     "rtl/gavotte_clock_gate.sv",
     "rtl/gavotte_csa_tree.sv",
     "rtl/gavotte_h_pipe.sv",
@@ -23,6 +23,7 @@
     "rtl/gavotte_tile_scale.sv",
     "rtl/gavotte_tile_store.sv",
     "rtl/gavotte_tile_ybuf.sv",
+    "rtl/gavotte_up_chain.sv",
     "rtl/gavotte_up_merge.sv",
     "rtl/gavotte_weight_collect.sv"
   ],

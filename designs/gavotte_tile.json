@@ -29,7 +29,7 @@
     "files": [
       "rtl/gavotte.sv",
       "rtl/gavotte_axil_if.sv",
-      "rtl/gavotte_bcast_pipe.sv",
+      "rtl/gavotte_bcast_stage.sv",
       "rtl/gavotte_csa_tree.sv",
       "rtl/gavotte_h_pipe.sv",
       "rtl/gavotte_isqrt.sv",
@@ -40,6 +40,7 @@
       "rtl/gavotte_sram.sv",
       "rtl/gavotte_stream_in.sv",
       "rtl/gavotte_stream_out.sv",
+      "rtl/gavotte_up_chain.sv",
       "rtl/gavotte_up_merge.sv",
       "rtl/gavotte_weight_collect.sv",
       "model/gavotte_model_pkg.sv",

@@ -45,8 +45,8 @@ module gavotte
   output logic [15:0]  scan_out
 );
 
-  localparam int QUARTERS      = 4;
-  localparam int QUARTER_TILES = LAYERS / QUARTERS;
+  localparam int HALVES       = 2;
+  localparam int HALF_COLUMNS = LAYERS / (2 * HALVES);
 
   // The sequencer and the tiles are written for one or two lanes.
   a_lanes : assert property (@(posedge core_clk) LANES inside {1, 2});
@@ -362,8 +362,15 @@ module gavotte
   );
 
   // ==========================================================================
-  // Broadcast and up path, one register level per quarter of the spine
+  // Broadcast and up path, one copy of each in either half of the spine
   // ==========================================================================
+
+  // Half 0 is the west half, half 1 the east half. Column position 0 of a half
+  // is its outermost tile column, whose upper tile is 7 - column and lower
+  // tile 8 + column.
+  function automatic int column_of(int half, int position);
+    return (half == 0) ? position : 7 - position;
+  endfunction
 
   logic [2:0]             tile_cmd        [LAYERS];
   logic [3:0]             tile_step       [LAYERS];
@@ -374,6 +381,7 @@ module gavotte
   logic [TAG_BITS-1:0]    tile_op_tag     [LAYERS];
   logic [LANES*36-1:0]    tile_op_data    [LAYERS];
   logic [LANES*32-1:0]    tile_ahead_data [LAYERS];
+  logic                   tile_reset_n    [LAYERS];
 
   logic [LAYERS-1:0]                 up_diag_valid;
   logic [LAYERS-1:0][V_BITS-1:0]     up_diag;
@@ -382,16 +390,50 @@ module gavotte
   logic [LAYERS-1:0][LANES*36-1:0]   up_col_data;
   logic [LAYERS-1:0]                 up_exp_valid;
 
-  logic [QUARTERS-1:0]                 quarter_diag_valid;
-  logic [QUARTERS-1:0][V_BITS-1:0]     quarter_diag;
-  logic [QUARTERS-1:0][LANES-1:0]      quarter_col_valid;
-  logic [QUARTERS-1:0][INDEX_BITS-1:0] quarter_col_index;
-  logic [QUARTERS-1:0][LANES*36-1:0]   quarter_col_data;
-  logic [QUARTERS-1:0]                 quarter_exp_valid;
+  logic [HALVES-1:0]                 half_diag_valid;
+  logic [HALVES-1:0][V_BITS-1:0]     half_diag;
+  logic [HALVES-1:0][LANES-1:0]      half_col_valid;
+  logic [HALVES-1:0][INDEX_BITS-1:0] half_col_index;
+  logic [HALVES-1:0][LANES*36-1:0]   half_col_data;
+  logic [HALVES-1:0]                 half_exp_valid;
 
-  logic [QUARTERS-1:0] quarter_reset_n;
+  logic [HALVES-1:0] half_reset_n;
 
-  for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
+  // shared stage at the centre
+  logic [2:0]             shared_cmd;
+  logic [3:0]             shared_step;
+  logic [SCALAR_BITS-1:0] shared_scalar;
+  logic [1:0]             shared_op_kind;
+  logic [LANES-1:0]       shared_op_valid;
+  logic [INDEX_BITS-1:0]  shared_op_index;
+  logic [TAG_BITS-1:0]    shared_op_tag;
+  logic [LANES*36-1:0]    shared_op_data;
+  logic [LANES*32-1:0]    shared_ahead_data;
+
+  gavotte_bcast_stage u_bcast_shared (
+    .clk            (core_clk),
+    .rst_n          (sequencer_reset_n),
+    .in_cmd         (seq_cmd),
+    .in_step        (seq_step),
+    .in_scalar      (seq_scalar),
+    .in_op_kind     (seq_op_kind),
+    .in_op_valid    (seq_op_valid),
+    .in_op_index    (seq_op_index),
+    .in_op_tag      (seq_op_tag),
+    .in_op_data     (seq_op_data),
+    .in_ahead_data  (seq_ahead_data),
+    .out_cmd        (shared_cmd),
+    .out_step       (shared_step),
+    .out_scalar     (shared_scalar),
+    .out_op_kind    (shared_op_kind),
+    .out_op_valid   (shared_op_valid),
+    .out_op_index   (shared_op_index),
+    .out_op_tag     (shared_op_tag),
+    .out_op_data    (shared_op_data),
+    .out_ahead_data (shared_ahead_data)
+  );
+
+  for (genvar h = 0; h < HALVES; h++) begin : g_half
     logic [2:0]             cmd;
     logic [3:0]             step;
     logic [SCALAR_BITS-1:0] scalar;
@@ -402,24 +444,31 @@ module gavotte
     logic [LANES*36-1:0]    op_data;
     logic [LANES*32-1:0]    ahead_data;
 
+    logic [HALF_COLUMNS-1:0][1:0]                 column_diag_valid;
+    logic [HALF_COLUMNS-1:0][1:0][V_BITS-1:0]     column_diag;
+    logic [HALF_COLUMNS-1:0][1:0][LANES-1:0]      column_col_valid;
+    logic [HALF_COLUMNS-1:0][1:0][INDEX_BITS-1:0] column_col_index;
+    logic [HALF_COLUMNS-1:0][1:0][LANES*36-1:0]   column_col_data;
+    logic [HALF_COLUMNS-1:0][1:0]                 column_exp_valid;
+
     gavotte_reset_stage u_reset_stage (
       .clk       (core_clk),
       .reset_n   (core_reset_n),
-      .reset_n_q (quarter_reset_n[q])
+      .reset_n_q (half_reset_n[h])
     );
 
-    gavotte_bcast_pipe u_bcast_pipe (
+    gavotte_bcast_stage u_bcast_half (
       .clk            (core_clk),
-      .rst_n          (quarter_reset_n[q]),
-      .in_cmd         (seq_cmd),
-      .in_step        (seq_step),
-      .in_scalar      (seq_scalar),
-      .in_op_kind     (seq_op_kind),
-      .in_op_valid    (seq_op_valid),
-      .in_op_index    (seq_op_index),
-      .in_op_tag      (seq_op_tag),
-      .in_op_data     (seq_op_data),
-      .in_ahead_data  (seq_ahead_data),
+      .rst_n          (half_reset_n[h]),
+      .in_cmd         (shared_cmd),
+      .in_step        (shared_step),
+      .in_scalar      (shared_scalar),
+      .in_op_kind     (shared_op_kind),
+      .in_op_valid    (shared_op_valid),
+      .in_op_index    (shared_op_index),
+      .in_op_tag      (shared_op_tag),
+      .in_op_data     (shared_op_data),
+      .in_ahead_data  (shared_ahead_data),
       .out_cmd        (cmd),
       .out_step       (step),
       .out_scalar     (scalar),
@@ -431,49 +480,61 @@ module gavotte
       .out_ahead_data (ahead_data)
     );
 
-    for (genvar t = 0; t < QUARTER_TILES; t++) begin : g_fanout
-      assign tile_cmd[QUARTER_TILES*q + t]        = cmd;
-      assign tile_step[QUARTER_TILES*q + t]       = step;
-      assign tile_scalar[QUARTER_TILES*q + t]     = scalar;
-      assign tile_op_kind[QUARTER_TILES*q + t]    = op_kind;
-      assign tile_op_valid[QUARTER_TILES*q + t]   = op_valid;
-      assign tile_op_index[QUARTER_TILES*q + t]   = op_index;
-      assign tile_op_tag[QUARTER_TILES*q + t]     = op_tag;
-      assign tile_op_data[QUARTER_TILES*q + t]    = op_data;
-      assign tile_ahead_data[QUARTER_TILES*q + t] = ahead_data;
+    for (genvar p = 0; p < HALF_COLUMNS; p++) begin : g_column
+      for (genvar r = 0; r < 2; r++) begin : g_row
+        localparam int TILE = (r == 0) ? 7 - column_of(h, p) : 8 + column_of(h, p);
+
+        assign tile_cmd[TILE]        = cmd;
+        assign tile_step[TILE]       = step;
+        assign tile_scalar[TILE]     = scalar;
+        assign tile_op_kind[TILE]    = op_kind;
+        assign tile_op_valid[TILE]   = op_valid;
+        assign tile_op_index[TILE]   = op_index;
+        assign tile_op_tag[TILE]     = op_tag;
+        assign tile_op_data[TILE]    = op_data;
+        assign tile_ahead_data[TILE] = ahead_data;
+        assign tile_reset_n[TILE]    = half_reset_n[h];
+
+        assign column_diag_valid[p][r] = up_diag_valid[TILE];
+        assign column_diag[p][r]       = up_diag[TILE];
+        assign column_col_valid[p][r]  = up_col_valid[TILE];
+        assign column_col_index[p][r]  = up_col_index[TILE];
+        assign column_col_data[p][r]   = up_col_data[TILE];
+        assign column_exp_valid[p][r]  = up_exp_valid[TILE];
+      end
     end
 
-    gavotte_up_merge #(
-      .SOURCES (QUARTER_TILES)
-    ) u_up_merge (
+    gavotte_up_chain #(
+      .COLUMNS (HALF_COLUMNS)
+    ) u_up_chain (
       .clk            (core_clk),
-      .rst_n          (quarter_reset_n[q]),
-      .in_diag_valid  (up_diag_valid[QUARTER_TILES*q +: QUARTER_TILES]),
-      .in_diag        (up_diag[QUARTER_TILES*q +: QUARTER_TILES]),
-      .in_col_valid   (up_col_valid[QUARTER_TILES*q +: QUARTER_TILES]),
-      .in_col_index   (up_col_index[QUARTER_TILES*q +: QUARTER_TILES]),
-      .in_col_data    (up_col_data[QUARTER_TILES*q +: QUARTER_TILES]),
-      .in_exp_valid   (up_exp_valid[QUARTER_TILES*q +: QUARTER_TILES]),
-      .out_diag_valid (quarter_diag_valid[q]),
-      .out_diag       (quarter_diag[q]),
-      .out_col_valid  (quarter_col_valid[q]),
-      .out_col_index  (quarter_col_index[q]),
-      .out_col_data   (quarter_col_data[q]),
-      .out_exp_valid  (quarter_exp_valid[q])
+      .rst_n          (half_reset_n[h]),
+      .in_diag_valid  (column_diag_valid),
+      .in_diag        (column_diag),
+      .in_col_valid   (column_col_valid),
+      .in_col_index   (column_col_index),
+      .in_col_data    (column_col_data),
+      .in_exp_valid   (column_exp_valid),
+      .out_diag_valid (half_diag_valid[h]),
+      .out_diag       (half_diag[h]),
+      .out_col_valid  (half_col_valid[h]),
+      .out_col_index  (half_col_index[h]),
+      .out_col_data   (half_col_data[h]),
+      .out_exp_valid  (half_exp_valid[h])
     );
   end
 
   gavotte_up_merge #(
-    .SOURCES (QUARTERS)
+    .SOURCES (HALVES)
   ) u_up_root (
     .clk            (core_clk),
     .rst_n          (sequencer_reset_n),
-    .in_diag_valid  (quarter_diag_valid),
-    .in_diag        (quarter_diag),
-    .in_col_valid   (quarter_col_valid),
-    .in_col_index   (quarter_col_index),
-    .in_col_data    (quarter_col_data),
-    .in_exp_valid   (quarter_exp_valid),
+    .in_diag_valid  (half_diag_valid),
+    .in_diag        (half_diag),
+    .in_col_valid   (half_col_valid),
+    .in_col_index   (half_col_index),
+    .in_col_data    (half_col_data),
+    .in_exp_valid   (half_exp_valid),
     .out_diag_valid (root_diag_valid),
     .out_diag       (root_diag),
     .out_col_valid  (root_col_valid),
@@ -546,7 +607,7 @@ module gavotte
 
     gavotte_tile u_tile (
       .core_clk         (core_clk),
-      .core_rst_n       (quarter_reset_n[k / QUARTER_TILES]),
+      .core_rst_n       (tile_reset_n[k]),
       .tile_index       (4'(k)),
       .link_reverse     (k >= LAYERS / 2),
       .bcast_cmd        (tile_cmd[k]),
