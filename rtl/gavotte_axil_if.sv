@@ -178,4 +178,29 @@ module gavotte_axil_if (
     end
   end
 
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  // The checks start once the reset has been held for 2 cycles. From a
+  // random start state the reset stages can read high for the first edges,
+  // and the registers that feed this module are then not yet cleared.
+  logic [3:0] reset_cycles = '0;
+  logic       checked;
+
+  always_ff @(posedge axil_clk) begin
+    if (axil_rst_n !== 1'b1) begin
+      reset_cycles <= (reset_cycles == 4'd2) ? reset_cycles : reset_cycles + 4'd1;
+    end else if (reset_cycles != 4'd2) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign checked = (reset_cycles == 4'd2) && (axil_rst_n === 1'b1);
+
+  a_one_write : assert property (@(posedge axil_clk) disable iff (!checked)
+    (write_state_q != REQ_IDLE) |-> (aw_full_q && w_full_q));
+
+  a_one_read : assert property (@(posedge axil_clk) disable iff (!checked)
+    (read_state_q != REQ_IDLE) |-> ar_full_q);
+`endif
+
 endmodule

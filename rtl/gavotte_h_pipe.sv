@@ -30,4 +30,26 @@ module gavotte_h_pipe (
     end
   end
 
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  // The checks start once the reset has been held for 8 cycles. From a
+  // random start state the reset stages can read high for the first edges,
+  // and the registers that feed this module are then not yet cleared.
+  logic [3:0] reset_cycles = '0;
+  logic       checked;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_cycles <= (reset_cycles == 4'd8) ? reset_cycles : reset_cycles + 4'd1;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign checked = (reset_cycles == 4'd8) && (rst_n === 1'b1);
+
+  a_one_source : assert property (@(posedge clk) disable iff (!checked)
+    read_valid != 2'b11);
+`endif
+
 endmodule

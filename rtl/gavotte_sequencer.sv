@@ -546,4 +546,32 @@ module gavotte_sequencer
   assign bundle_cycles = cycles_q;
   assign exponent      = exponent_q;
 
+`ifndef SYNTHESIS
+  // ---------------------------------------------------------------- checks
+  // The checks start once the reset has been held for 8 cycles. From a
+  // random start state the reset stages can read high for the first edges,
+  // and the registers that feed this module are then not yet cleared.
+  logic [3:0] reset_cycles = '0;
+  logic       checked;
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_cycles <= (reset_cycles == 4'd8) ? reset_cycles : reset_cycles + 4'd1;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= '0;
+    end
+  end
+
+  assign checked = (reset_cycles == 4'd8) && (rst_n === 1'b1);
+
+  a_column_alone : assert property (@(posedge clk) disable iff (!checked)
+    (|up_col_valid_q) |-> !(gram_beat_valid || subst_beat_valid));
+
+  a_exponent_expected : assert property (@(posedge clk) disable iff (!checked)
+    up_exp_valid_q |-> (state_q == S_EXPONENT));
+
+  a_pivot_expected : assert property (@(posedge clk) disable iff (!checked)
+    up_diag_valid_q |-> (state_q == S_FACTOR));
+`endif
+
 endmodule
