@@ -205,3 +205,5 @@ signoff:
 	exit $$status
 
 FORCE:
+
+include eco/eco.mk
