@@ -205,5 +205,4 @@ signoff:
 	exit $$status
 
 FORCE:
-
 include eco/eco.mk
