@@ -97,7 +97,7 @@ if {$stage eq "floorplan"} {
     set sram_master [[ord::get_db] findMaster fakeram_256x128]
     proc pins_like {master pattern} { llength [lsearch -all -glob [lmap mterm [$master getMTerms] { $mterm getName }] $pattern] }
     set scan_chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] scan_in*]]
-    set wires [expr {3 * [pins_like $tile_master bcast_*] + 4 * [pins_like $tile_master up_*] + [pins_like $sram_master rd_out*] + $scan_chains}]
+    set wires [expr {[pins_like $tile_master bcast_*] + [pins_like $tile_master up_*] + [pins_like $sram_master rd_out*] + $scan_chains}]
     set tracks_per_um [expr {7 / 0.27 + 1 / 0.048 + 1 / 0.064}]
     set spine_height [expr {$spine_high - $spine_low}]
     set track_use [expr {100.0 * $wires / (($spine_height - 2 * 0.54) * $tracks_per_um)}]

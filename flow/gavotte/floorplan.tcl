@@ -65,25 +65,29 @@ proc pin_count {master pattern} {
 }
 
 # ---------------------------------------------------------------- spine wires
-# The busiest cut of the central spine lies between a quarter register stage
-# and the centre. It carries the broadcast from the sequencer to the quarter
-# stages and from the two quarter stages of that half to the tiles of the
-# upper and the lower row (three broadcast buses), four up-path buses (two
-# tiles into their quarter OR stage, two quarter stages into the root) and
-# the H data from the west end to the sequencer, and one wire for each scan
-# chain. Beside a tile row the top has no horizontal layer, so all of them
-# run on M2, M4 and M6 in the spine. The spine's own cells fill about a
-# quarter of its rows, so M2 carries long wires as well. 48% of the tracks
-# of the three layers is the highest share that global routing bore with no
-# gcell edge short of tracks: a 25.92 um spine, at 48.3%, left 12 short.
+# The busiest cut of the central spine lies in its west half. It carries one
+# copy of the broadcast, one of the up path, the H data from the west end to
+# the sequencer and one wire for each scan chain. Beside a tile row the top
+# has no horizontal layer, so all of them run on M2, M4 and M6 in the spine.
+# 48% of the tracks of the three layers is the highest share that global
+# routing bore with no gcell edge short of tracks on the earlier spine of
+# three broadcast and four up-path copies.
 set broadcast_wires [pin_count $tile_master bcast_*]
 set up_wires        [pin_count $tile_master up_*]
 set h_wires         [pin_count $sram_master rd_out*]
 set scan_wires      [llength [get_ports scan_in*]]
-set spine_wires     [expr {3 * $broadcast_wires + 4 * $up_wires + $h_wires + $scan_wires}]
+set spine_wires     [expr {$broadcast_wires + $up_wires + $h_wires + $scan_wires}]
 set track_share     0.48
 set tracks_per_um   [expr {7 / 0.27 + 1 / 0.048 + 1 / 0.064}]
-set spine_min       [expr {ceil(($spine_wires / $track_share / $tracks_per_um + 2 * $tile_halo_y) / $grid_y) * $grid_y}]
+set spine_wired     [expr {ceil(($spine_wires / $track_share / $tracks_per_um + 2 * $tile_halo_y) / $grid_y) * $grid_y}]
+
+# The buses alone would fit 12.48 um, but the sequencer's own logic, which
+# the placer spreads over the west half of the spine, and the configuration
+# and status wires beside the buses need more. 15.36 um is the lowest spine
+# that was routed with no violation: at 13.44 um global routing stopped with
+# 1,053 nets across a cut of 752 tracks west of the centre (run r06).
+set spine_routed    15.36
+set spine_min       [expr {max($spine_wired, $spine_routed)}]
 
 # ---------------------------------------------------------------- sizes
 # The tile is one channel short of a multiple of the x grid (see the tile's
@@ -225,9 +229,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0
+# The kit's V6 cuts are 32 nm square and must stand 45 nm apart (rule
+# V6.S.1-2-3), but the default arrays place them 34 nm apart. Every connection
+# whose stack holds a V6 cut is therefore given a cut pitch of 0.078 um (46 nm
+# apart); the M8 to M9 arrays get 0.114 um for the same reason on V8.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-# The default via arrays break the cut spacing above M6, so the cut pitches are set.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -326,7 +333,7 @@ line broadcast_wires $broadcast_wires "" "bcast_* ports of the tile"
 line up_wires $up_wires "" "up_* ports of the tile"
 line h_wires $h_wires "" "read data of one H SRAM word, west end to the sequencer"
 line scan_wires $scan_wires "" "one for each scan chain"
-line spine_wires $spine_wires "" "3 x $broadcast_wires + 4 x $up_wires + $h_wires + $scan_wires at the busiest cut"
+line spine_wires $spine_wires "" "$broadcast_wires + $up_wires + $h_wires + $scan_wires at the busiest cut"
 line tracks_per_um [format %.2f $tracks_per_um] /um "M2 at 7 tracks a 0.27 um row, M4 at 0.048 um, M6 at 0.064 um"
 line track_share [format %.0f [expr {100 * $track_share}]] % "highest share at which global routing left no gcell edge short of tracks"
 line spine_tracks [format %.0f $tracks] "" [format "(%.2f - 2 x %.2f) um x %.2f /um, outside the tile halos" $spine $tile_halo_y $tracks_per_um]
@@ -336,7 +343,9 @@ puts $record "3 Top"
 line tile_pitch [format %.3f $pitch_x] um "tile width [format %.3f $tile_width] um rounded up to the $grid_x um grid"
 line tile_channel [format %.3f $channel] um "pitch less tile width, at most 10 um"
 line array_width [format %.3f $array_width] um "8 x [format %.3f $pitch_x] - [format %.3f $channel]"
-line spine_height_min [format %.3f $spine_min] um [format "%d / %.2f / %.2f /um + 2 x %.2f, up to the %.2f um grid" $spine_wires $track_share $tracks_per_um $tile_halo_y $grid_y]
+line spine_height_wired [format %.3f $spine_wired] um [format "%d / %.2f / %.2f /um + 2 x %.2f, up to the %.2f um grid" $spine_wires $track_share $tracks_per_um $tile_halo_y $grid_y]
+line spine_height_routed [format %.3f $spine_routed] um "lowest spine routed with no violation (run r06)"
+line spine_height_min [format %.3f $spine_min] um "the larger of the two"
 line spine_height [format %.3f $spine] um $spine_rule
 line strip_width [format %.3f $strip_width] um [format "(%d pins x SDFHx1 + %d inputs x %d BUFx2) x 2 SRAMs / %.1f density / 2 SRAM heights = %.2f, at least 4" \
   $signal_pins $input_pins $hold_buffers $strip_density [expr {$strip_area / (2 * $sram_height)}]]

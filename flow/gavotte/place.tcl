@@ -9,6 +9,38 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL*}
 
+# ---------------------------------------------------------------- centre of the spine
+# The broadcast stages and the half and root registers of the up path must
+# sit at the centre, so that each half of the spine carries one copy of each
+# bus. Left free, the placer pulls the east half's stage into the west half,
+# towards the sequencer's logic. The region holds only these registers: the
+# sequencer itself stays free, because packed into the centre of a spine this
+# low its own wiring overflowed the router (run r06).
+set block [ord::get_db_block]
+set centre_pattern {^(u_bcast_shared|u_up_root|g_half\\?\[\d\\?\]\.(u_bcast_half|u_reset_stage|u_up_chain\.out_))}
+set centre_insts [lmap inst [$block getInsts] { expr {[regexp $centre_pattern [$inst getName]] ? $inst : [continue]} }]
+if {![llength $centre_insts]} { error "no centre registers match $centre_pattern" }
+set centre_area 0.0
+foreach inst $centre_insts {
+  set master [$inst getMaster]
+  set centre_area [expr {$centre_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# The region holds its registers at half of its rows' area.
+set die [$block getDieArea]
+set tile_rows [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "gavotte_tile" ? [$inst getBBox] : [continue]} }]
+set spine_low  [tcl::mathfunc::max {*}[lmap box $tile_rows { expr {[$box yMax] < [$die dy] / 2 ? [$box yMax] : [continue]} }]]
+set spine_high [tcl::mathfunc::min {*}[lmap box $tile_rows { expr {[$box yMin] > [$die dy] / 2 ? [$box yMin] : [continue]} }]]
+set spine_um   [ord::dbu_to_microns [expr {$spine_high - $spine_low}]]
+set centre_width [expr {ceil($centre_area / 0.5 / $spine_um)}]
+set centre_x [expr {[$die xMin] + [$die dx] / 2}]
+set half_width [ord::microns_to_dbu [expr {$centre_width / 2}]]
+set region [odb::dbRegion_create $block spine_centre]
+odb::dbBox_create $region [expr {$centre_x - $half_width}] $spine_low [expr {$centre_x + $half_width}] $spine_high
+set group [odb::dbGroup_create $region spine_centre]
+foreach inst $centre_insts { $group addInst $inst }
+puts [format "spine centre: %d registers, %.1f um2, region %.1f um wide" [llength $centre_insts] $centre_area $centre_width]
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
