@@ -247,9 +247,9 @@ proc gate_detailed_route {name} {
 
 # Setup and hold on extracted wires at both corners, then the router's own
 # count of the markers that are left.
-proc finish_routed_stage {name hold_margin} {
+proc finish_routed_stage {name hold_margin {setup_margin 0}} {
   global build platform
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin -repair_args -skip_vt_swap \
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -repair_args -skip_vt_swap \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   set markers [finish_route]
   global_connect

@@ -18,10 +18,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/global_ro
 estimate_parasitics -global_routing
 report_stage global_route
 
-# Setup is repaired with 15 ps in hand and with Vt swaps, because the hold
+# Setup is repaired with 25 ps in hand and with Vt swaps, because the hold
 # buffers and detailed routing took up to 25 ps from spine paths that met here.
 repair_design
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 25
 limit_slvt 0.20
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
@@ -43,4 +43,6 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- detailed route
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
-finish_routed_stage final 5
+# The sign-off extraction read setup 11 ps below the flow's on the top (run
+# r05), so the routed repair keeps 10 ps in hand.
+finish_routed_stage final 5 10
