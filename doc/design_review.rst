@@ -11,7 +11,9 @@ Gavotte-MUD design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later for reset, stream and floorplan
-cases. Each finding was checked against the plan, and the plan was changed
+cases, and once more when the spine was changed to one broadcast copy and
+one up-path chain per half (findings RR-1 to RR-6). Each finding was checked
+against the plan, and the plan was changed
 where it held. The table below gives each finding with the test or run that
 covers it. The result column names the state at the commit of this file:
 "passed" means that the named bench run or check passes on the RTL or layout
@@ -163,3 +165,56 @@ of that commit.
        (specification, section 6).
      - Floorplan check script (macro orientation) on the placed top.
      - passed, r03
+   * - RR-1
+     - The 12.48 um spine is sized by the buses alone. The configuration and
+       status wires between the west end and the centre add at least 70
+       more, so at least 395 wires would fill 56% of its 711 tracks, and the
+       spine's own cells take M2 tracks as well.
+     - high
+     - Spines from 12.48 um up judged by global and detailed routing. The
+       H bus was not narrowed (section 6.2 gives the cause of the miss).
+     - Run r06: cuts counted at placement (about 440 nets), global and
+       detailed routing at 12.48 to 20.16 um.
+     - open: 15.36 um spine, 48.3% utilization, r06
+   * - RR-2
+     - The up-path estimate of 300 ps leaves out the four OR stages, each
+       driving 58 um: 510 ps with OR3x2, 607 ps with OR3x1 against 612 ps.
+     - medium
+     - The budget of section 6.3 counts the gates and the register's setup
+       time, and the chain keeps its buses on M4 and M6 with gates sized by
+       the layout's repair.
+     - Sign-off setup timing of the top at SS.
+     - see r06
+   * - RR-3
+     - Chains that take centre registers first cross the busiest cut three
+       times.
+     - low
+     - Each chain runs west to east along a lane of its own and crosses every
+       cut once (section 8).
+     - Floorplan check (chains) and the scan shift simulation of the top.
+     - see r06
+   * - RR-4
+     - The table's 48% and the text's 46% disagree, and the die height is not
+       twice the tile plus the spine.
+     - low
+     - One halo width (0.54 um) and one track count stated, die height from
+       the rows (section 6.2).
+     - Floorplan record of the top, floorplan_sizes.txt.
+     - passed
+   * - RR-5
+     - The rule that only one tile drives the up path contradicts EXPONENT,
+       at which all sixteen drive.
+     - low
+     - The rule is stated outside EXPONENT, and section 3.4 names the chains
+       and the root OR.
+     - Bench run ``test=cases``: exponent from tile 0, tile 15 and a middle
+       tile.
+     - passed
+   * - RR-6
+     - The utilization, cell count, throughput, coverage and mutant figures
+       come from the RTL before the change.
+     - low
+     - Synthesis, bench, coverage and mutants run again on the changed RTL.
+     - Bench workload (1,952 cycles, column step 20) and the sign-off runs
+       of run r06.
+     - passed: bench; see r06

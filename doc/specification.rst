@@ -243,7 +243,8 @@ carries row 0.
 
 After the last row the sequencer sends EXPONENT. Every tile drives the real
 part of its diagonal accumulator on the up path in the same cycle. The up path
-is an OR tree, so the spine receives M directly, finds its leading one and
+ORs all sixteen (two OR chains and a root OR, section 5), so the spine
+receives M directly, finds its leading one and
 broadcasts e with ROUND. Each tile rounds its sixteen entries, entry 0 first,
 and tile 0 sends its diagonal as the first pivot as soon as it is rounded.
 
@@ -429,12 +430,37 @@ the output stream drains one weight SRAM while the engine fills the other. The
 kit ships only a typical timing view for this macro, so every timing figure
 that rests on it is an estimate. The IR-drop analysis takes 3 mW per SRAM.
 
-The sequencer, the inverse-square-root unit and the up-path end sit at the
-centre of the spine, so that the round trip to the farthest tile is the same
-on both sides. All broadcast fields leave the sequencer's output register and
-reach every tile in 3 cycles, through registers at the spine's quarter points.
-The up path is an OR tree with the same balanced depth. H data is read at the
-west end and brought to the sequencer in 2 cycles.
+The sequencer, the inverse-square-root unit and the root of the up path sit
+at the centre of the spine, so that the round trip to the farthest tile is
+the same on both sides. The spine is divided at the centre into a west half,
+which serves tiles 4 to 11, and an east half, which serves tiles 0 to 3 and
+12 to 15. Each half carries exactly one copy of the broadcast and one copy of
+the up path, so that no cut of the spine carries two copies of either bus.
+
+Every broadcast field leaves the sequencer's output register and passes two
+more registers at the centre: one shared by both halves and then one for
+each half. The half register drives the input registers of its eight tiles
+on one net per bit, which runs out along the spine and is tapped at each
+tile column. A field is therefore in the input register of every tile 3
+cycles after it leaves the sequencer's output register, the same cycle for
+all sixteen tiles, and the schedule of section 3 is unchanged.
+
+The up path of each half is a chain of OR gates that runs along the spine
+towards the centre. At each tile column the outputs of the upper and the
+lower tile join the chain, and the chain ends in one register for the half
+at the centre. The root ORs the two half registers into its own register,
+which the sequencer's up input register follows, so a value is in the
+sequencer's up input register 3 cycles after it is in a tile's output
+register. Outside EXPONENT only the tile whose slot it is drives a nonzero
+value, so the OR needs no arbitration and the order of the chain does not
+matter. At EXPONENT all sixteen drive together, and the OR of their values is
+the intended result (section 3.4).
+
+The nets from a half register to the farthest tile and from the farthest
+tile to a half register are about 230 um long. They are timed in the
+top's share of the period at each tile port (section 6.3) and need only
+repeaters and the OR gates of the chain. H data is read at the west end and brought to the sequencer in
+2 cycles on one 128-bit bus.
 
 6 Floorplan
 ===========
@@ -483,22 +509,52 @@ Tile core                        6,131 um2            (cells + 1,256 taps) / 0.6
 Tile die                         55.44 x 114.24 um    aspect 2.1, on the track grids of both levels
 Tile starting utilization        61.6%                target 62%
 Channels between tiles           2.16 um              tile pitch 57.60 um, at most 10 um
-Wires at the busiest spine cut   748                  3 x 120 broadcast + 4 x 61 up path + 128 H + 16 scan
-Central spine                    26.88 um             748 / 48% / 62.38 tracks per um (M2, M4, M6) + halos
+Wires at the busiest spine cut   325                  120 broadcast + 61 up path + 128 H + 16 scan
+Spine for the bus wires          12.48 um             325 / 48% / 62.38 tracks per um (M2, M4, M6) + 2 x 0.54 um halos
+Central spine                    15.36 um             lowest spine routed with no violation (run r06)
 End columns                      25.92 and 23.98 um   margin + 16.72 um SRAM + halos + 4 um strip
-Die                              508.5 x 255.4 um     aspect 1.99
-Top starting utilization         36.9%                target 56%, which would need a 12.48 um spine
+Die                              508.5 x 244.1 um     aspect 2.08, 124,115 um2
+Top starting utilization         48.3%                target 56%, which would need an 11.52 um spine
 ================================ ==================== =======================================================
 
-The central spine is set by its wires, not by the 56%. At its busiest cut,
-between a quarter's register stage and the centre, three copies of the
-120-wire broadcast, four of the 61-wire up path and the 128-bit H bus run
-side by side. The spine's own cells fill about a quarter of its rows, so M2
-carries long wires as well as M4 and M6. Spines from 30.72 um down to 12.48 um
-were judged by global-route overflow (run r04): 26.88 um is the lowest at
-which no gcell edge is short of tracks, which puts the wires at 48% of the M2,
-M4 and M6 tracks, and 12.48 um does not route at all. The miss and its figure
-are listed in signoff/pending.
+The busiest cut of the spine lies in the west half, where one copy of the
+broadcast, one of the up path, the 128-bit H bus and the scan chains run side
+by side. Beside a tile row the top has no horizontal layer, so they all run
+on M2, M4 and M6 in the spine. The halos are 0.54 um at each tile edge, and
+spine heights are rounded up to the 0.96 um grid, so the 325 bus wires alone
+would fit a 12.48 um spine at 46% of its 711 tracks.
+
+Other wires share the cut with the buses. The sequencer and its
+inverse-square-root unit hold about 5,000 cells, which the placer spreads
+along the west half of the spine between the H SRAMs and the centre, and the
+configuration and status wires of the register block run beside them. At
+placement a cut in the west half is crossed by about 440 nets. Spines from
+12.48 um to 20.16 um were placed and routed (run r06). Global routing stopped
+at 12.48 and 13.44 um, where 1,053 nets must cross a cut west of the centre
+that has 752 tracks. Packing the sequencer into a region at the centre made
+the overflow worse, and so did a lower placement density. From 15.36 um up,
+detailed routing finished with no violation. The floorplan therefore takes
+15.36 um, and the die misses the outline goal of 123,500 um2 by 0.5%. The
+miss and its figure are listed in signoff/pending.
+
+6.3 Spine timing
+----------------
+
+Every tile port is registered, so each path between the spine and a tile runs
+from a register to a register with only wire and repeaters between. The tile
+is given 35% of the period for its side of a port and the top 65% (612 ps),
+which covers the clock-to-output of the half register, the net along the
+spine into the tile pin, the clock uncertainty of 28 ps and 5% on-chip
+variation. The longest broadcast net runs from the half register at the
+centre to the input pin of the outermost tile column, about 230 um along the
+spine and 6 um into the tile. With a BUFx8 repeater at each tile column it
+takes about 390 ps at SS, including the uncertainty. The longest up-path net
+runs back the same distance through four OR gates, each of which drives
+about 58 um to the next. With OR3x2 gates it takes about 510 ps at SS,
+including the half register's setup time and the uncertainty, and with OR3x1
+gates about 610 ps, which leaves nothing. Both buses must therefore stay on
+M4 and M6, and the chain needs gates of at least the x2 drive or a repeater
+between columns. These are estimates that the sign-off timing replaces.
 
 7 Clocks, resets and modes
 ==========================
@@ -509,8 +565,8 @@ edges aligned, so paths between the two are timed as ordinary synchronous
 paths. Both resets are synchronous and active low, so every register can use
 an ASAP7 scan flop, none of which has an asynchronous reset. The core reset is
 registered at the west port, again in one register for each unit of the spine
-(and one for each quarter of the broadcast, which drives four tiles), and once
-more inside each tile. It therefore acts at most three cycles after the pin,
+(and one for each half of the broadcast, which drives the eight tiles of that
+half), and once more inside each tile. It therefore acts at most three cycles after the pin,
 well within its minimum length of 16 cycles. The functional mode runs
 both clocks as above. The scan shift mode runs both clock ports at 10 ns with
 scan_en held at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both
@@ -520,8 +576,13 @@ modes.
 =============
 
 Scan uses ASAP7 SDFH flops, which have only QN, so chains invert. Each tile has
-two chains. The top has sixteen chains, and chain c runs through a share of the
-spine's core-domain registers and then through tile c's two chains. The
+two chains. The top has sixteen chains, one for each tile. The spine's
+core-domain registers are divided by height into sixteen lanes of equal count,
+the lower eight for the lower row's chains and the upper eight for the upper
+row's. Chain c starts at the west end of its lane beside its scan_in pin, runs
+east through the lane's registers, turns into tile c's two chains where it
+passes the tile's scan_in pin, and runs on east to its scan_out pin. Each
+chain therefore crosses every cut of the spine once. The
 AXI4-Lite domain's registers form one segment behind a lockup latch. Clock
 gates are ICG cells behind a wrapper with SE tied to scan_en. SLVT cells are at
 most 25% of the cells of every level, and after leakage recovery RVT cells are
