@@ -8,6 +8,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import textwrap
 
 FLAVOURS = ("R", "L", "SL")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -165,7 +166,7 @@ def main():
         out += title("5 Notes", "=")
         for name, *_ in levels:
             if name in notes:
-                out += [f"{name}: {notes[name]}", ""]
+                out += textwrap.wrap(f"{name}: {notes[name]}", 79) + [""]
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(out).rstrip() + "\n")
