@@ -10,33 +10,45 @@ tiles (`gavotte_tile`) and a top level (`gavotte`) with four SRAMs.
 
 ![Routed top level: sixteen tiles in two rows around the spine, SRAMs upright in the widened ends](doc/gavotte_layout.png)
 
-**State: not signed off.** Both levels are routed to GDS at full size. The tile
-has SIGNOFF PASS. The top passes every sign-off check but DRC, which finds V6
-spacing markers in its grid's M6-M7 via arrays. That, the top's starting
-utilization and the RVT share after leakage recovery are open, as listed
-below and in signoff/pending. The RTL is frozen at commit
-94d0ee1.
+**State: not signed off.** Both levels are routed to GDS at full size, and a
+leakage-recovery ECO (eco/, `make recover`) gives a recovered copy of each.
+The tile had SIGNOFF PASS in run r05 on an unchanged layout; its sign-off
+against the changed bench is being run again. The top's sign-off (run r08)
+passes 25 checks, with setup, hold, IR drop, LVS, equivalence and DRC clean,
+and fails on the die-area goal, the mutation score of the new draw and two
+checks that compare against figures of run r05 (levels, record). Open items
+are listed below and in signoff/pending. The RTL changed after its freeze at
+94d0ee1 in commits 4d6c3eb (spine halves) and 3b62f77 (internal checks).
 
 ## Targets and results
 
 The table below gives each target of the requirements against the measured
-figure, the run that made it (runs/) and its state. Figures are from the RTL of commit 94d0ee1 and
-the layout of commit 577e45b.
+figure, the run that made it (runs/) and its state. Top figures are from the
+RTL of commit 3b62f77 and the layout of commit a60a391 (run r08), tile
+figures from run r05, whose layout is unchanged.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +31.1 ps (sign-off), top +22.2 ps (sign-off); flat +16.3 ps | r05 | met |
-| Hold, SS and FF, both modes | slack >= 0 | tile +8.1 ps (sign-off), top +11.1 ps (sign-off); flat +8.1 ps at FF | r05 | met |
-| Column step | <= 24 cycles | 20 cycles | bench workload | met |
-| Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload | met |
-| Starting utilization, tile | 62% | 61.7% | r03 | met |
-| Starting utilization, top | 56% | 36.9% | r04 | open |
-| SLVT share | <= 25% of cells | tile 12.0%, top 8.4% | r03, r05 | met |
-| RVT share after leakage recovery | >= 30% of cells | not built | | open |
-| Static IR drop | tile 1%, top 2% | tile 0.25%, top 0.95% worst rail (fed at its 13 M9 pins) | r05 | met |
-| Size | about 450,000 cells | 414,679 at synthesis | r01, spec. 9 | met |
-| Flat timing across both levels | slack >= 0 | func SS +16.3 / +22.0 ps, func FF +203.5 / +8.1 ps, shift SS +4,354 / +22.0 ps, shift FF +4,744 / +8.1 ps (setup / hold) | r05 | met |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS; top SIGNOFF FAIL on drc alone (V6 spacing in the grid's M6-M7 via arrays), 28 checks passed | r05 | open |
+| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +31.1 ps, top +47.1 ps (sign-off); flat +9.6 ps | r05, r08 | met |
+| Hold, SS and FF, both modes | slack >= 0 | tile +8.1 ps, top +10.6 ps (sign-off); flat +1.1 ps at FF | r05, r08 | met |
+| Column step | <= 24 cycles | 20 cycles | bench workload, r08 | met |
+| Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload, r08 | met |
+| Starting utilization, tile | 62% | 61.6% | r03 | met |
+| Starting utilization, top | 56% | 48.3% (15.36 um spine, the lowest that routed) | r06 | open |
+| Die area, top (outline goal) | <= 123,500 um2 | 124,120 um2 | r08 | open |
+| Die area, tile (outline goal) | <= 6,350 um2 | 6,333 um2 | r05 | met |
+| SLVT share | <= 25% of cells | tile 2.5%, top 0.4% after recovery | vt_recovery | met |
+| RVT share after leakage recovery | >= 30% of cells | tile 76.5%, top 97.7% | vt_recovery | met |
+| TT leakage of the cells, recovery | | tile -60.9%, top -74.0% (SRAMs unchanged) | vt_recovery | |
+| Static IR drop | tile 1%, top 2% | tile 0.25%, top 1.02% worst rail | r05, r08 | met |
+| Size | about 450,000 cells | 413,463 at synthesis (16 x 24,893 + 15,175) | r08 | met |
+| Flat timing across both levels | slack >= 0 | func SS +9.6 / +22.6 ps, func FF +225.6 / +1.1 ps, shift SS +4,260 / +22.6 ps, shift FF +4,695 / +1.1 ps | r08 | met |
+| Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%); tile 27 of 30 | r08, r05 | open |
+| Sign-off | SIGNOFF PASS at every level | tile PASS (r05); top FAIL: goals, mutants, levels, record | r05, r08 | open |
+
+Sign-off of the recovered databases (signoff/gavotte_tile_recovered.toml and
+signoff/gavotte_recovered.toml) is being run; their results are not in this
+table.
 
 ## Repository
 
@@ -62,7 +74,8 @@ CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutation checks, the
+It runs the sign-off command's lock, design, bench, coverage and mutation
+checks of both draws side by side, the
 tile's flow through placement with its early sign-off, the top's early
 sign-off on its netlist, equivalence of the placed tile with its RTL, the
 floorplan checks and the four-state check, and ends with a pass and fail
@@ -71,7 +84,8 @@ count. Other targets:
 | Target | What it does |
 |---|---|
 | `make layout` | both levels from RTL to routed GDS, each stage rerun only when its inputs' content changes |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels into build/handoff |
+| `make recover` | leakage-recovery ECO of both levels (Vt swaps on the routed databases), then `make check-vt` and `make vt-report` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels into build/handoff, with a manifest and a read-back check of each SDC |
 | `make signoff` | the whole flow from a clean build, then the sign-off command at each level and the project's own checks |
 | `make check-floorplan`, `make test-checks` | floorplan, scan and Vt targets, and each check on its bad case |
 | `make xcheck`, `make scan-shift`, `make ci-equiv` | four-state check, scan shift through every chain, equivalence |
