@@ -605,8 +605,8 @@ Level            Cells    Flops  Cell area    Source
                                  (um2)
 ================ ======== ====== ============ ============
 gavotte_tile     24,893   5,070  3,742        synthesis
-gavotte (own)    16,391                       synthesis
-All levels       414,679                      16 tiles and the top
+gavotte (own)    15,175   4,214               synthesis, RTL of 3b62f77
+All levels       413,463                      16 tiles and the top
 ================ ======== ====== ============ ============
 
 9.2 Throughput
@@ -626,8 +626,12 @@ Column step                        20        24
 10 Verification
 ===============
 
-The RTL is frozen at commit 94d0ee1. A later change to it needs a reason from
-a sign-off report, a review finding or a failing test.
+The RTL was frozen at commit 94d0ee1. A later change to it needs a reason from
+a sign-off report, a review finding or a failing test. Two have been made:
+the spine halves of section 5 (commit 4d6c3eb, for the spine width of run
+r04 and the review findings RR-1 to RR-6) and the internal invariant checks,
+armed once a reset has been seen (commit 3b62f77, for gate-level runs from a
+random start).
 
 10.1 Testbench and model
 ------------------------
