@@ -27,3 +27,18 @@ gavotte_tile,setup_slack_ns,0.031059
 gavotte_tile,synth_cells,24893
 gavotte_tile,timed_endpoints,20744
 gavotte_tile,wire_length_um,174916
+gavotte_tile_recovered,bench_bundle_cycles,1952
+gavotte_tile_recovered,bench_column_step_cycles,20
+gavotte_tile_recovered,cell_area_um2,4531.81
+gavotte_tile_recovered,core_area_um2,6131.01
+gavotte_tile_recovered,die_area_um2,6333.47
+gavotte_tile_recovered,excepted_endpoints,0
+gavotte_tile_recovered,exceptions,2
+gavotte_tile_recovered,hold_slack_ns,0.008565
+gavotte_tile_recovered,leakage_share_of_closed,0.386155
+gavotte_tile_recovered,period_ns,0.941176
+gavotte_tile_recovered,power_mw,7.62552
+gavotte_tile_recovered,setup_slack_ns,0.022405
+gavotte_tile_recovered,synth_cells,24893
+gavotte_tile_recovered,timed_endpoints,20744
+gavotte_tile_recovered,wire_length_um,174916
