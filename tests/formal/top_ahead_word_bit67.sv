@@ -1,0 +1,68 @@
+// ============================================================================
+// top_ahead_word_bit67.sv : sequencer against the look-ahead word mutant
+// ============================================================================
+
+module top_ahead_word_bit67
+  import gavotte_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   enable,
+  input  logic [31:0]            noise_var,
+  input  logic                   h_ready,
+  input  logic                   h_head,
+  input  logic                   w_free,
+  input  logic                   weights_done,
+  input  logic [127:0]           h_data,
+  input  logic                   up_diag_valid,
+  input  logic [V_BITS-1:0]      up_diag,
+  input  logic [LANES-1:0]       up_col_valid,
+  input  logic [INDEX_BITS-1:0]  up_col_index,
+  input  logic [LANES*36-1:0]    up_col_data,
+  input  logic                   up_exp_valid
+);
+
+  // The mutant reads the same SRAM words, so both copies take one h_data.
+  localparam int OUTPUT_BITS = 3 + 2 + 8 + 3 + 4 + SCALAR_BITS + 2 + LANES + INDEX_BITS + TAG_BITS
+                               + LANES * 36 + LANES * 32 + 3 + 8 + 16 + EXP_BITS;
+
+  logic [OUTPUT_BITS-1:0] outputs [2];
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic                   h_release;
+    logic                   bundle_start;
+    logic                   bundle_done;
+    logic [1:0]             h_read_enable;
+    logic [7:0]             h_read_address;
+    logic [2:0]             bcast_cmd;
+    logic [3:0]             bcast_step;
+    logic [SCALAR_BITS-1:0] bcast_scalar;
+    logic [1:0]             bcast_op_kind;
+    logic [LANES-1:0]       bcast_op_valid;
+    logic [INDEX_BITS-1:0]  bcast_op_index;
+    logic [TAG_BITS-1:0]    bcast_op_tag;
+    logic [LANES*36-1:0]    bcast_op_data;
+    logic [LANES*32-1:0]    bcast_ahead_data;
+    logic                   engine_busy;
+    logic                   pivot_clamped;
+    logic [7:0]             column_step;
+    logic [15:0]            bundle_cycles;
+    logic [EXP_BITS-1:0]    exponent;
+
+    if (copy == 0) begin : g_original
+      gavotte_sequencer u_sequencer (.*);
+    end else begin : g_mutant
+      gavotte_sequencer_mutant u_sequencer (.*);
+    end
+
+    assign outputs[copy] = {h_release, bundle_start, bundle_done, h_read_enable, h_read_address,
+                            bcast_cmd, bcast_step, bcast_scalar, bcast_op_kind, bcast_op_valid,
+                            bcast_op_index, bcast_op_tag, bcast_op_data, bcast_ahead_data,
+                            engine_busy, pivot_clamped, column_step, bundle_cycles, exponent};
+  end
+
+  always_comb begin
+    assert (outputs[0] == outputs[1]);
+  end
+
+endmodule
