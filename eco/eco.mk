@@ -23,7 +23,7 @@ TOP_SETUP_MARGIN  ?= 30
 HOLD_MARGIN       ?= 8
 
 RECOVER_TILE_ENV = BUILD=$(RECOVER_TILE) LEVEL=gavotte_tile SDC=constraints/gavotte_tile_func.sdc \
-                   SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+                   SETUP_MARGIN=$(TILE_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) KEEP_PORT_PATHS=1
 RECOVER_TOP_ENV  = BUILD=$(RECOVER_TOP) LEVEL=gavotte SDC=constraints/gavotte_func.sdc \
                    TILE_VIEWS=$(RECOVER_TILE)/views SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
@@ -32,7 +32,7 @@ RECOVER_TILE_VIEW_FILES := $(RECOVER_TILE)/views/gavotte_tile.lef $(RECOVER_TILE
 RECOVER_TILE_TT_VIEW    := $(RECOVER_TILE)/views/gavotte_tile_tt.lib
 
 # ---------------------------------------------------------------- tile
-$(eval $(call hashed,$(RECOVER_TILE)/recover.hash,$(RECOVER_TILE_FROM)/final.odb $(TILE_SDC) flow/lib.tcl eco/recover.tcl,$(TILE_SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call hashed,$(RECOVER_TILE)/recover.hash,$(RECOVER_TILE_FROM)/final.odb $(TILE_SDC) flow/lib.tcl eco/recover.tcl,$(TILE_SETUP_MARGIN) $(HOLD_MARGIN) keep_port_paths))
 $(RECOVER_TILE)/final.odb: $(RECOVER_TILE)/recover.hash
 	$(call timed,$(RECOVER_TILE),recover,$(RECOVER_TILE_ENV) RECOVER_FROM=$(RECOVER_TILE_FROM)/final.odb \
 	  $(BOTH_CORNERS) $(call layout,eco/recover.tcl))

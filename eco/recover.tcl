@@ -91,8 +91,20 @@ proc worst_through {pins} {
   return $worst
 }
 
+# A hardened block's port paths keep their cells when KEEP_PORT_PATHS is 1:
+# the level above was closed on the delays of this block's timing views, and
+# a slower output path there cost the top 49 ps on the up path (run r09).
+set port_cells {}
+if {[info exists ::env(KEEP_PORT_PATHS)] && $::env(KEEP_PORT_PATHS)} {
+  set clock_ports [get_ports [get_property [all_clocks] sources]]
+  set data_inputs [lsearch -all -inline -not -exact [all_inputs] {*}$clock_ports]
+  foreach cell [concat [get_fanin -to [all_outputs] -flat -only_cells] [get_fanout -from $data_inputs -flat -only_cells]] {
+    dict set port_cells [sta::sta_to_db_inst $cell] 1
+  }
+}
+
 set db [ord::get_db]
-set limits [dict create clock_tree 0 dont_touch 0 no_twin 0]
+set limits [dict create clock_tree 0 dont_touch 0 no_twin 0 port_path 0]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -100,6 +112,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || [physical $name] || ![regexp {_ASAP7_75t_(SL|L)$} $name]} continue
   if {[drives_clock $inst]} { dict incr limits clock_tree; continue }
   if {[$inst isDoNotTouch]} { dict incr limits dont_touch; continue }
+  if {[dict exists $port_cells $inst]} { dict incr limits port_path; continue }
   dict set candidates $inst [timed_pins $inst]
 }
 
