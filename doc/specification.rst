@@ -650,7 +650,8 @@ backpressure            random gaps on both streams, all four SRAMs full, BUNDLE
 axil                    reset values, access types, strobes, AW and W order, collisions
 core_reset              core reset at input and output beats 0, 1, 100 and 255, requests
                         at every cycle around it, odd and even request counts
-axil_reset              bus reset alone around requests, configuration kept
+axil_reset              bus reset alone around requests and in each bus cycle after a taken
+                        request, no response rising during it, configuration kept
 reset_min               minimum-length resets alone and together in both core phases
 framing                 short and long frames, drop count, ENABLE and NOISE_VAR timing
 cases                   nine review and extreme cases from tests/cases
@@ -660,35 +661,32 @@ drop_saturation         DROP_COUNT stopping at 65,535
 10.2 Coverage and mutants
 -------------------------
 
-The sign-off command's coverage and mutation checks were run on the frozen
-RTL in the whole sign-off run of each level (run r05). The tile's run tests
-its sixteen instances through the top-level bench and draws its mutants from
-the tile's modules only. The figures are listed below.
+The sign-off command's coverage and mutation checks were run in the whole
+sign-off run of each level: the tile in run r05 and the top, on the changed
+RTL, in run r08. The tile's run tests its sixteen instances through the
+top-level bench and draws its mutants from the tile's modules only. The
+figures are listed below.
 
 ================================ ========== ========== ==========
-Figure                           Tile run   Top run    Bar
+Figure                           Tile r05   Top r08    Bar
 ================================ ========== ========== ==========
-Lines covered                    99.3%      passed     90%
-Branches covered                 96.3%      passed     90%
-Mutants caught, all modules      27 of 30   26 of 30   26
-Mutants caught, control logic    19 of 20   18 of 20   14
+Lines covered                    99.3%      96.1%      90%
+Branches covered                 96.3%      91.9%      90%
+Mutants caught, all modules      27 of 30   25 of 30   26
+Mutants caught, control logic    19 of 20   17 of 20   14
 ================================ ========== ========== ==========
 
-Ten mutants of the two draws survive. Those of the top's draw change nothing
-that the ports show within the interface specification, as read from the RTL
-and not proved:
-
-- a look-ahead word bit that is wrong only in cycles in which it is not read,
-- a delay-line stage that tile 11 never reads,
-- s_axil_rvalid falling one bus cycle later in a bus reset, which section 7.3
-  of the interface specification allows,
-- extra H SRAM reads in Gram cycles that use no H data,
-- the bundle cycle counter running while idle, which is reloaded at every
-  start,
-- register read data captured every cycle, which the bus side samples in the
-  same cycle either way.
-
-The four of the tile's draw (an inverted clock at one clock gate, one bit of a
-low accumulator half on the pivot path, a lost reset of a late-slot valid and
-the diagonal flag of entry 0 in the pivot select) have not been analysed yet.
-They stand as weaknesses of the bench.
+The changed RTL of section 5 drew new mutants, and the top's draw misses its
+bar by one. The bench now catches a bus response that
+rises during a bus reset. Of the five survivors of the top's draw, four
+(a look-ahead word bit that is never read, a delay-line stage that tile 11
+never reads, the bundle cycle counter running while idle, and the root's
+exponent valid without reset) and the control draw's register read data
+captured every cycle were proved equivalent at the block's ports by formal
+runs listed in tests/formal/README.rst. The weight reset stage stuck high
+and the extra H reads in the Gram preamble are analysed only, without a
+proof. The tile's survivors (an inverted clock at one clock gate, one bit of
+a low accumulator half on the pivot path, a lost reset of a late-slot valid,
+the diagonal flag of entry 0 and a tile's exponent delay without reset) are
+invisible at the top's ports. Their formal proof did not finish, and the
+late-slot valid would need a testbench at the tile's own ports.
