@@ -15,8 +15,10 @@ leakage-recovery ECO (eco/, `make recover`) gives a recovered copy of each.
 The tile had SIGNOFF PASS in run r05 on an unchanged layout; its sign-off
 against the changed bench is being run again. The top's sign-off (run r08)
 passes 25 checks, with setup, hold, IR drop, LVS, equivalence and DRC clean,
-and fails on the die-area goal, the mutation score of the new draw and two
-checks that compare against figures of run r05 (levels, record). Open items
+and fails on the die-area goal, the mutation score of the new draw (five
+survivors, four of them proved equivalent by formal runs) and two checks
+that compare against figures of run r05 (levels, record), which a run with
+--record after the tile's new sign-off clears. Open items
 are listed below and in signoff/pending. The RTL changed after its freeze at
 94d0ee1 in commits 4d6c3eb (spine halves) and 3b62f77 (internal checks).
 
@@ -46,9 +48,11 @@ figures from run r05, whose layout is unchanged.
 | Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%); tile 27 of 30 | r08, r05 | open |
 | Sign-off | SIGNOFF PASS at every level | tile PASS (r05); top FAIL: goals, mutants, levels, record | r05, r08 | open |
 
-Sign-off of the recovered databases (signoff/gavotte_tile_recovered.toml and
-signoff/gavotte_recovered.toml) is being run; their results are not in this
-table.
+Leakage recovery (run r09): the recovered tile had SIGNOFF PASS before its
+port paths were kept, and that first recovery made the recovered top miss
+setup by 7.3 ps on the up path. With the tile's port paths kept, the
+recovered top's sign-off slack check reads +31.7 ps setup and +10.6 ps hold.
+The whole sign-off of the recovered top on the fixed tile has not been run.
 
 ## Repository
 
