@@ -12,8 +12,8 @@ tiles (`gavotte_tile`) and a top level (`gavotte`) with four SRAMs.
 
 **State: not signed off.** Both levels are routed to GDS at full size, and a
 leakage-recovery ECO (eco/, `make recover`) gives a recovered copy of each.
-The tile had SIGNOFF PASS in run r05 on an unchanged layout; its sign-off
-against the changed bench is being run again. The top's sign-off (run r08)
+The tile has SIGNOFF PASS, run again on its unchanged layout against the
+changed bench after run r08 (27 checks). The top's sign-off (run r08)
 passes 25 checks, with setup, hold, IR drop, LVS, equivalence and DRC clean,
 and fails on the die-area goal, the mutation score of the new draw (five
 survivors, four of them proved equivalent by formal runs) and two checks
@@ -46,7 +46,7 @@ figures from run r05, whose layout is unchanged.
 | Size | about 450,000 cells | 413,463 at synthesis (16 x 24,893 + 15,175) | r08 | met |
 | Flat timing across both levels | slack >= 0 | func SS +9.6 / +22.6 ps, func FF +225.6 / +1.1 ps, shift SS +4,260 / +22.6 ps, shift FF +4,695 / +1.1 ps | r08 | met |
 | Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%); tile 27 of 30 | r08, r05 | open |
-| Sign-off | SIGNOFF PASS at every level | tile PASS (r05); top FAIL: goals, mutants, levels, record | r05, r08 | open |
+| Sign-off | SIGNOFF PASS at every level | tile PASS (after r08); top FAIL: goals, mutants, levels, record | r08 | open |
 
 Leakage recovery (run r09): the recovered tile had SIGNOFF PASS before its
 port paths were kept, and that first recovery made the recovered top miss
