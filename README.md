@@ -51,8 +51,11 @@ figures from run r05, whose layout is unchanged.
 Leakage recovery (run r09): the recovered tile had SIGNOFF PASS before its
 port paths were kept, and that first recovery made the recovered top miss
 setup by 7.3 ps on the up path. With the tile's port paths kept, the
-recovered top's sign-off slack check reads +31.7 ps setup and +10.6 ps hold.
-The whole sign-off of the recovered top on the fixed tile has not been run.
+recovered top's sign-off slack check reads +31.7 ps setup and +10.6 ps hold,
+and the fixed recovered tile passes 28 checks of its sign-off and fails only
+on record, whose row holds the first recovery's leakage share. The whole
+sign-off of the recovered top on the fixed tile, the release run and
+`make signoff` from an empty build have not been run.
 
 ## Repository
 
