@@ -99,9 +99,12 @@ xcheck-skip-reset:
 # them, the level's own first.
 SCAN_LEVEL    ?= gavotte_tile
 SCAN_STAGE    ?= placed
+# SCAN_SUFFIX=_recovered takes the layouts from the recovered folders (with
+# SCAN_STAGE=final); the chains are those that the flow stitched.
+SCAN_SUFFIX   ?=
 SCAN_CHAINS   ?= $(BUILD_ROOT)/$(SCAN_LEVEL)/scan_chains.txt
 SCAN_NETLISTS ?=
-SCAN           = $(CHECKS)/scan
+SCAN           = $(CHECKS)/scan$(SCAN_SUFFIX)
 SCAN_MODELS    = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_MODELS)/empty.v tb/fakeram_256x128.sv
 
 # $(call scan_run,NAME,TOP,CHAIN_FILE,NETLISTS): set-up and shift, failing on any wrong bit
@@ -118,10 +121,10 @@ endef
 
 # $(call scan_netlist,LEVEL,EXTRA_LEFS): netlist of the level's layout, with every port kept
 define scan_netlist
-	@test -f $(BUILD_ROOT)/$(1)/$(SCAN_STAGE).def \
-	  || { echo "scan_shift: FAIL: layout $(BUILD_ROOT)/$(1)/$(SCAN_STAGE).def is missing"; false; }
+	@test -f $(BUILD_ROOT)/$(1)$(SCAN_SUFFIX)/$(SCAN_STAGE).def \
+	  || { echo "scan_shift: FAIL: layout $(BUILD_ROOT)/$(1)$(SCAN_SUFFIX)/$(SCAN_STAGE).def is missing"; false; }
 	@mkdir -p $(SCAN)/netlists
-	NETLIST_DEF=$(BUILD_ROOT)/$(1)/$(SCAN_STAGE).def NETLIST_FILE=$(SCAN)/netlists/$(1).v NETLIST_LEFS='$(strip $(2))' \
+	NETLIST_DEF=$(BUILD_ROOT)/$(1)$(SCAN_SUFFIX)/$(SCAN_STAGE).def NETLIST_FILE=$(SCAN)/netlists/$(1).v NETLIST_LEFS='$(strip $(2))' \
 	  $(PNR_TOOL) -exit tools/equiv/write_netlist.tcl > $(SCAN)/netlists/$(1).log 2>&1 \
 	  || { tail -20 $(SCAN)/netlists/$(1).log; false; }
 endef
@@ -131,7 +134,7 @@ scan-shift:
 ifeq ($(strip $(SCAN_NETLISTS)),)
 	$(call scan_netlist,gavotte_tile,)
 ifeq ($(SCAN_LEVEL),gavotte)
-	$(call scan_netlist,gavotte,$(KIT)/lef/fakeram_256x128.lef $(TILE)/views/gavotte_tile.lef)
+	$(call scan_netlist,gavotte,$(KIT)/lef/fakeram_256x128.lef $(BUILD_ROOT)/gavotte_tile$(SCAN_SUFFIX)/views/gavotte_tile.lef)
 	$(call scan_run,gavotte,gavotte,$(SCAN_CHAINS),$(SCAN)/netlists/gavotte.v $(SCAN)/netlists/gavotte_tile.v)
 else
 	$(call scan_run,gavotte_tile,gavotte_tile,$(SCAN_CHAINS),$(SCAN)/netlists/gavotte_tile.v)
