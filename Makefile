@@ -141,7 +141,7 @@ $(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- targets
 .PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
-        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff FORCE
+        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks FORCE
 
 all: tile top
 tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
@@ -177,32 +177,78 @@ runtime:
 versions:
 	@$(tool_versions)
 
+# The recovery's folders come first, since the hand-off is made from them.
+include eco/eco.mk
 include flow/handoff.mk
 
 # ---------------------------------------------------------------- sign-off
 # Flat timing of both levels from the sign-off outputs, each mode and corner.
+# FLAT_TOP and FLAT_TILE name the sign-off folders of the pair, FLAT_TAG the logs.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+FLAT_TOP    ?= gavotte
+FLAT_TILE   ?= gavotte_tile
+FLAT_TAG    ?=
 flat-timing:
 	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/gavotte TILE_OUT=$(SIGNOFF_OUT)/gavotte_tile \
-	    $(call layout,scripts/flat_timing.tcl) > $(SIGNOFF_OUT)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -h "^flat_timing" $(SIGNOFF_OUT)/flat_$${mode}_$${corner}.log; \
+	  log=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_$${mode}_$${corner}.log; \
+	  MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) \
+	    $(call layout,scripts/flat_timing.tcl) > $$log 2>&1 || status=1; \
+	  grep -h "^flat_timing" $$log || { echo "flat_timing: no verdict in $$log"; status=1; }; \
 	done; done; exit $$status
 
-# The whole flow from a clean build, then the sign-off command at each level
-# and the project's own checks. Every step runs; the target fails if any did.
-signoff:
-	rm -rf $(TILE) $(TOP) $(SIGNOFF_OUT)
-	$(MAKE) layout handoff
+# Every configuration: the tiles first, side by side, then the tops, whose
+# levels check reads the tiles' runs. The recovered ones carry the release
+# bars when SIGNOFF_RELEASE is 1. SIGNOFF_FLAGS adds flags to every run
+# (--record after a change that moves the figures). Two runs of
+# SIGNOFF_THREADS each keep the machine's 15 cores busy.
+SIGNOFF_TILES     := gavotte_tile gavotte_tile_recovered
+SIGNOFF_TOPS      := gavotte gavotte_recovered
+SIGNOFF_RECOVERED := gavotte_tile_recovered gavotte_recovered
+SIGNOFF_RELEASE   ?= 1
+SIGNOFF_FLAGS     ?=
+SIGNOFF_THREADS   ?= 7
+RECOVERED_FLAGS    = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+# $(call signoff_runs,CONFIGS): the runs side by side, each log beside its folder, and their verdicts
+signoff_runs = pids=; for config in $(1); do \
+	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_THREADS) \
+	    $(SIGNOFF_FLAGS) $$(case " $(SIGNOFF_RECOVERED) " in *" $$config "*) echo "$(RECOVERED_FLAGS)";; esac) \
+	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1); do grep -h "^SIGNOFF" $(SIGNOFF_OUT)/$$config.log || { echo "$$config: no verdict"; status=1; }; done; \
+	exit $$status
+
+signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/gavotte_tile.toml --out $(SIGNOFF_OUT)/gavotte_tile -j $(THREADS) || status=1; \
-	signoff run signoff/gavotte.toml --out $(SIGNOFF_OUT)/gavotte -j $(THREADS) || status=1; \
+	( $(call signoff_runs,$(SIGNOFF_TILES)) ) || status=1; \
+	( $(call signoff_runs,$(SIGNOFF_TOPS)) ) || status=1; \
+	exit $$status
+
+# The project's own checks on both pairs of levels.
+project-checks:
+	@status=0; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing FLAT_TOP=gavotte_recovered FLAT_TILE=gavotte_tile_recovered FLAT_TAG=_recovered || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-vt || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-shift SCAN_LEVEL=gavotte_tile || status=1; \
 	$(MAKE) scan-shift SCAN_LEVEL=gavotte || status=1; \
+	$(MAKE) scan-shift SCAN_LEVEL=gavotte_tile SCAN_STAGE=final SCAN_SUFFIX=_recovered || status=1; \
+	$(MAKE) scan-shift SCAN_LEVEL=gavotte SCAN_STAGE=final SCAN_SUFFIX=_recovered || status=1; \
+	exit $$status
+
+# The whole flow from a clean build: both levels to GDS, the recovery ECO, the
+# hand-off views, the sign-off command on every configuration and the
+# project's own checks. Every step runs; the target fails if any did.
+signoff:
+	rm -rf $(TILE) $(TOP) $(RECOVER_TILE) $(RECOVER_TOP) $(SIGNOFF_OUT) $(HANDOFF) $(VT_MEASURED)
+	$(MAKE) layout
+	$(MAKE) recover
+	$(MAKE) handoff
+	@status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) project-checks || status=1; \
 	exit $$status
 
 FORCE:
-include eco/eco.mk

@@ -2,8 +2,9 @@
 # eco.mk : leakage recovery of both routed levels
 # ============================================================================
 
-# This file is read at the end of the Makefile, whose folders, settings and
-# stage macros it uses.
+# The Makefile reads this file after its own stages, whose folders, settings
+# and stage macros it uses, and before the hand-off, which is made from the
+# recovered databases.
 
 # ---------------------------------------------------------------- folders
 # Each level recovers a copy of its closed database. The source folders may
@@ -63,6 +64,10 @@ $(RECOVER_TOP)/final.gds: $(RECOVER_TOP)/gds.hash
 	$(call timed,$(RECOVER_TOP),gds_merge,klayout -zz -rd top_gds=$(RECOVER_TOP)/streamed.gds \
 	  -rd block_gds=$(RECOVER_TILE)/final.gds -rd top_cell=gavotte -rd output=$@ -r scripts/merge_gds.py)
 
+# The layout picture of the recovered top.
+$(RECOVER_TOP)/pictures/final.png: $(RECOVER_TOP)/final.odb scripts/layout_picture.tcl
+	$(call picture,$(RECOVER_TOP_ENV),$(RECOVER_TOP)/final.def,$@)
+
 # ---------------------------------------------------------------- Vt report
 # Both databases of a level are measured by one script with the same
 # libraries. The top reads the recovered tile's views in both.
@@ -107,7 +112,7 @@ test-check-vt:
 
 # ---------------------------------------------------------------- targets
 recover-tile: $(RECOVER_TILE)/final.def $(RECOVER_TILE)/final.gds $(RECOVER_TILE_VIEW_FILES) $(RECOVER_TILE_TT_VIEW)
-recover-top: $(RECOVER_TOP)/final.def $(RECOVER_TOP)/final.gds
+recover-top: $(RECOVER_TOP)/final.def $(RECOVER_TOP)/final.gds $(RECOVER_TOP)/pictures/final.png
 recover: recover-tile recover-top
 
 .PHONY: recover recover-tile recover-top vt-report check-vt test-check-vt

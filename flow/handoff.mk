@@ -3,10 +3,10 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- sources
-# The databases handed off. The leakage-recovered ones take over by
-# HANDOFF_TILE=$(BUILD_ROOT)/gavotte_tile_recovered HANDOFF_TOP=$(BUILD_ROOT)/gavotte_recovered.
-HANDOFF_TILE ?= $(TILE)
-HANDOFF_TOP  ?= $(TOP)
+# The databases handed off: the leakage-recovered ones (eco/eco.mk, read
+# first). The closed ones are handed off by HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP).
+HANDOFF_TILE ?= $(RECOVER_TILE)
+HANDOFF_TOP  ?= $(RECOVER_TOP)
 
 HANDOFF      := $(BUILD_ROOT)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
