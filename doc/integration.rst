@@ -17,10 +17,11 @@ and its abstract blocks every layer up to M9, so the SoC routes around it.
 
 ``make handoff`` writes the views of both levels into build/handoff/gavotte/
 and build/handoff/gavotte_tile/ and lists them in build/handoff/MANIFEST.txt,
-with the make target that wrote each one. The databases handed off are named
-by HANDOFF_TILE and HANDOFF_TOP in flow/handoff.mk. They are the closed
-databases build/gavotte_tile/ and build/gavotte/ until the leakage-recovered
-ones exist, and the manifest records which were used by their sha256.
+with the make target that wrote each one and the sha256 of the databases
+used. The views are written from the leakage-recovered databases
+(build/gavotte_tile_recovered/ and build/gavotte_recovered/), which are the
+closed routed databases with cells swapped to higher-threshold twins of the
+same footprint. HANDOFF_TILE and HANDOFF_TOP in flow/handoff.mk name them.
 
 2 Pins
 ======
@@ -28,53 +29,57 @@ ones exist, and the manifest records which were used by their sha256.
 2.1 Signal pins
 ---------------
 
-Every signal pin of the top is on M4, on the west or the east edge, within
-the height of the central spine. The pins are listed below with their span
-along the edge, counted from the die's lower left corner. The table was typed
-from the output of ``make handoff-top-pins`` (scripts/pin_table.tcl) on the
-closed top database of 508.52 x 255.42 um (build/gavotte/final.odb, sha256
-7be96236). A new layout of the top moves these positions, and the table
-written with each hand-off (build/handoff/gavotte/gavotte_pins.rst) is then
-the one that holds.
+Every signal pin of the top is on the west or the east edge, within the
+height of the central spine. Most are on M4. The spine is too short to hold
+every pin of the two 128-bit streams on M4 at the track pitch, so the upper
+bits of s_axis_h_tdata and m_axis_w_tdata are on M6. The pins are listed
+below with their span along the edge, counted from the die's lower left
+corner. The table was typed from the output of ``make handoff-top-pins``
+(scripts/pin_table.tcl) on the recovered top database of 508.52 x 244.08 um
+(build/gavotte_recovered/final.odb, sha256 eb74b1cc). A new layout of the
+top moves these positions, and the table written with each hand-off
+(build/handoff/gavotte/gavotte_pins.rst) is then the one that holds.
 
-===================== ====== ==== ==== ===== ========= =======
-Port                  Dir    Bits Edge Layer From (um) To (um)
-===================== ====== ==== ==== ===== ========= =======
-core_clk              input  1    west M4    115.31    115.31
-core_rst_n            input  1    west M4    115.40    115.40
-axil_clk              input  1    west M4    115.50    115.50
-axil_rst_n            input  1    west M4    115.60    115.60
-irq                   output 1    west M4    115.69    115.69
-scan_en               input  1    west M4    115.79    115.79
-scan_in[15:0]         input  16   west M4    115.88    117.32
-s_axil_araddr[7:0]    input  8    west M4    117.42    118.09
-s_axil_arready        output 1    west M4    118.19    118.19
-s_axil_arvalid        input  1    west M4    118.28    118.28
-s_axil_awaddr[7:0]    input  8    west M4    118.38    119.05
-s_axil_awready        output 1    west M4    119.15    119.15
-s_axil_awvalid        input  1    west M4    119.24    119.24
-s_axil_bready         input  1    west M4    119.34    119.34
-s_axil_bresp[1:0]     output 2    west M4    119.44    119.53
-s_axil_bvalid         output 1    west M4    119.63    119.63
-s_axil_rdata[31:0]    output 32   west M4    119.72    122.70
-s_axil_rready         input  1    west M4    122.80    122.80
-s_axil_rresp[1:0]     output 2    west M4    122.89    122.99
-s_axil_rvalid         output 1    west M4    123.08    123.08
-s_axil_wdata[31:0]    input  32   west M4    123.18    126.16
-s_axil_wready         output 1    west M4    126.25    126.25
-s_axil_wstrb[3:0]     input  4    west M4    126.35    126.64
-s_axil_wvalid         input  1    west M4    126.73    126.73
-s_axis_h_tvalid       input  1    west M4    126.83    126.83
-s_axis_h_tlast        input  1    west M4    126.92    126.92
-s_axis_h_tready       output 1    west M4    127.02    127.02
-s_axis_h_tdata[127:0] input  128  west M4    127.12    139.31
-scan_out[15:0]        output 16   east M4    115.31    116.75
-m_axis_w_tvalid       output 1    east M4    116.84    116.84
-m_axis_w_tready       input  1    east M4    116.94    116.94
-m_axis_w_tlast        output 1    east M4    117.04    117.04
-m_axis_w_tuser[5:0]   output 6    east M4    117.13    117.61
-m_axis_w_tdata[127:0] output 128  east M4    117.71    129.90
-===================== ====== ==== ==== ===== ========= =======
+======================= ====== ==== ==== ===== ========= =======
+Port                    Dir    Bits Edge Layer From (um) To (um)
+======================= ====== ==== ==== ===== ========= =======
+core_clk                input  1    west M4    115.31    115.31
+core_rst_n              input  1    west M4    115.40    115.40
+axil_clk                input  1    west M4    115.50    115.50
+axil_rst_n              input  1    west M4    115.60    115.60
+irq                     output 1    west M4    115.69    115.69
+scan_en                 input  1    west M4    115.79    115.79
+scan_in[15:0]           input  16   west M4    115.88    117.32
+s_axil_araddr[7:0]      input  8    west M4    117.42    118.09
+s_axil_arready          output 1    west M4    118.19    118.19
+s_axil_arvalid          input  1    west M4    118.28    118.28
+s_axil_awaddr[7:0]      input  8    west M4    118.38    119.05
+s_axil_awready          output 1    west M4    119.15    119.15
+s_axil_awvalid          input  1    west M4    119.24    119.24
+s_axil_bready           input  1    west M4    119.34    119.34
+s_axil_bresp[1:0]       output 2    west M4    119.44    119.53
+s_axil_bvalid           output 1    west M4    119.63    119.63
+s_axil_rdata[31:0]      output 32   west M4    119.72    122.70
+s_axil_rready           input  1    west M4    122.80    122.80
+s_axil_rresp[1:0]       output 2    west M4    122.89    122.99
+s_axil_rvalid           output 1    west M4    123.08    123.08
+s_axil_wdata[31:0]      input  32   west M4    123.18    126.16
+s_axil_wready           output 1    west M4    126.25    126.25
+s_axil_wstrb[3:0]       input  4    west M4    126.35    126.64
+s_axil_wvalid           input  1    west M4    126.73    126.73
+s_axis_h_tvalid         input  1    west M4    126.83    126.83
+s_axis_h_tlast          input  1    west M4    126.92    126.92
+s_axis_h_tready         output 1    west M4    127.02    127.02
+s_axis_h_tdata[15:0]    input  16   west M4    127.12    128.56
+s_axis_h_tdata[127:16]  input  112  west M6    108.94    134.03
+scan_out[15:0]          output 16   east M4    115.31    116.75
+m_axis_w_tvalid         output 1    east M4    116.84    116.84
+m_axis_w_tready         input  1    east M4    116.94    116.94
+m_axis_w_tlast          output 1    east M4    117.04    117.04
+m_axis_w_tuser[5:0]     output 6    east M4    117.13    117.61
+m_axis_w_tdata[113:0]   output 114  east M4    117.71    128.56
+m_axis_w_tdata[127:114] output 14   east M6    115.34    117.01
+======================= ====== ==== ==== ===== ========= =======
 
 2.2 Tile pins
 -------------
@@ -109,9 +114,9 @@ handoff-top-ss``, ``-tt`` and ``-ff``).
 ====== ==================== ====================
 Corner core_clk (ps)        axil_clk (ps)
 ====== ==================== ====================
-SS     543.9 to 702.7       694.1 to 713.9
-TT     391.0 to 500.2       482.7 to 495.7
-FF     303.4 to 385.6       361.4 to 370.9
+SS     535.3 to 689.5       658.3 to 679.3
+TT     381.7 to 489.3       458.1 to 471.9
+FF     294.6 to 378.6       343.1 to 353.1
 ====== ==================== ====================
 
 4 Resets
@@ -203,10 +208,6 @@ manifest. The tile's views do not.
   (scripts/check_sdc_reads.tcl).
 - ASAP7 has one set of extraction rules, so the three SPEF files of a level
   carry the same parasitics up to rounding in the last digit.
-- The SS view of the top (``make handoff-top-ss``) limits the transition at
-  axil_clk to 32 ps, where every other pin allows 300 ps or more. The model writer lowered it for
-  paths into the read-response registers of the AXI4-Lite interface. Its
-  cause has not been analysed, and the limit stands until it is.
 - Flat timing of the block needs the top's netlist and SPEF, the tile's
   netlist, and the tile's SPEF read once for each of the sixteen instances,
   as scripts/flat_timing.tcl does.
