@@ -141,7 +141,7 @@ $(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- targets
 .PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
-        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks FORCE
+        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks release FORCE
 
 all: tile top
 tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
@@ -197,32 +197,34 @@ flat-timing:
 	done; done; exit $$status
 
 # Every configuration: the tiles first, side by side, then the tops, whose
-# levels check reads the tiles' runs. The recovered ones carry the release
-# bars when SIGNOFF_RELEASE is 1. SIGNOFF_FLAGS adds flags to every run
+# levels check reads the tiles' runs. SIGNOFF_FLAGS adds flags to every run
 # (--record after a change that moves the figures). Two runs of
 # SIGNOFF_THREADS each keep the machine's 15 cores busy.
 SIGNOFF_TILES     := gavotte_tile gavotte_tile_recovered
 SIGNOFF_TOPS      := gavotte gavotte_recovered
 SIGNOFF_RECOVERED := gavotte_tile_recovered gavotte_recovered
-SIGNOFF_RELEASE   ?= 1
 SIGNOFF_FLAGS     ?=
 SIGNOFF_THREADS   ?= 7
-RECOVERED_FLAGS    = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
-# $(call signoff_runs,CONFIGS): the runs side by side, each log beside its folder, and their verdicts
-signoff_runs = pids=; for config in $(1); do \
-	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_THREADS) \
-	    $(SIGNOFF_FLAGS) $$(case " $(SIGNOFF_RECOVERED) " in *" $$config "*) echo "$(RECOVERED_FLAGS)";; esac) \
-	    > $(SIGNOFF_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
+# $(call signoff_runs,CONFIGS,OUT,FLAGS): the runs side by side, each log beside its folder, and their verdicts
+signoff_runs = mkdir -p $(2); pids=; for config in $(1); do \
+	  signoff run signoff/$$config.toml --out $(2)/$$config -j $(SIGNOFF_THREADS) $(3) > $(2)/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(1); do grep -h "^SIGNOFF" $(SIGNOFF_OUT)/$$config.log || { echo "$$config: no verdict"; status=1; }; done; \
+	for config in $(1); do grep -h "^SIGNOFF" $(2)/$$config.log || { echo "$$config: no verdict"; status=1; }; done; \
 	exit $$status
 
 signoff-runs:
-	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	( $(call signoff_runs,$(SIGNOFF_TILES)) ) || status=1; \
-	( $(call signoff_runs,$(SIGNOFF_TOPS)) ) || status=1; \
+	( $(call signoff_runs,$(SIGNOFF_TILES),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) ) || status=1; \
+	( $(call signoff_runs,$(SIGNOFF_TOPS),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) ) || status=1; \
 	exit $$status
+
+# The release bars on the recovered levels, after make signoff and a commit
+# of the figures that it recorded. The top's levels check reads the tile's
+# run of make signoff, so the two go side by side.
+RELEASE_OUT := $(SIGNOFF_OUT)/release
+release:
+	@$(call signoff_runs,$(SIGNOFF_RECOVERED),$(RELEASE_OUT),--release)
 
 # The project's own checks on both pairs of levels.
 project-checks:
