@@ -141,7 +141,7 @@ $(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- targets
 .PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
-        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks release FORCE
+        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks release test-flat-timing FORCE
 
 all: tile top
 tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
@@ -196,6 +196,15 @@ flat-timing:
 	  grep -h "^flat_timing" $$log || { echo "flat_timing: no verdict in $$log"; status=1; }; \
 	done; done; exit $$status
 
+# Flat timing must fail on a setup uncertainty that no path can meet, and on
+# a pair of sign-off folders without parasitics.
+test-flat-timing:
+	$(call expect_failure,flat-uncertainty,MODE=func CORNER=SS TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) \
+	  TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) FLAT_SDC=tests/cases/bad/flat_setup_uncertainty.sdc \
+	  $(call layout,scripts/flat_timing.tcl),flat_timing: FAIL)
+	$(call expect_failure,flat-no-parasitics,MODE=func CORNER=SS TOP_OUT=tests/cases/bad \
+	  TILE_OUT=tests/cases/bad $(call layout,scripts/flat_timing.tcl),flat_timing: could not run)
+
 # Every configuration: the tiles first, side by side, then the tops, whose
 # levels check reads the tiles' runs. SIGNOFF_FLAGS adds flags to every run
 # (--record after a change that moves the figures). Two runs of
@@ -231,6 +240,7 @@ project-checks:
 	@status=0; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) flat-timing FLAT_TOP=gavotte_recovered FLAT_TILE=gavotte_tile_recovered FLAT_TAG=_recovered || status=1; \
+	$(MAKE) test-flat-timing || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -3,7 +3,8 @@
 # ============================================================================
 # Run by the layout tool or OpenSTA, with MODE (func, shift), CORNER (SS, FF), TOP_OUT and
 # TILE_OUT (the sign-off output folders of gavotte and gavotte_tile) in the
-# environment. Exit 0 only when setup and hold slack are both met.
+# environment, and FLAT_SDC in place of the mode's SDC for a bad case. Exit 0
+# only when setup and hold slack are both met.
 
 set mode    $::env(MODE)
 set corner  $::env(CORNER)
@@ -27,7 +28,7 @@ if {[catch {
   # ---------------------------------------------------------------- constraints
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
-  read_sdc constraints/gavotte_$mode.sdc
+  read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/gavotte_$mode.sdc"}]
   set_propagated_clock [all_clocks]
 
   # ---------------------------------------------------------------- parasitics
