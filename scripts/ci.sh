@@ -84,6 +84,7 @@ step equivalence make ci-equiv THREADS="$threads"
 step floorplan-checks make check-floorplan THREADS="$threads"
 step floorplan-cases make test-checks THREADS="$threads"
 step check-cases make check-cases THREADS="$threads"
+step vt-cases make test-check-vt
 step xcheck make xcheck
 step scan-shift-tile make scan-shift SCAN_LEVEL=gavotte_tile THREADS="$threads"
 step scan-shift-top make scan-shift SCAN_LEVEL=gavotte THREADS="$threads"
