@@ -34,10 +34,10 @@ gavotte_tile_recovered,core_area_um2,6131.01
 gavotte_tile_recovered,die_area_um2,6333.47
 gavotte_tile_recovered,excepted_endpoints,0
 gavotte_tile_recovered,exceptions,2
-gavotte_tile_recovered,hold_slack_ns,0.008565
-gavotte_tile_recovered,leakage_share_of_closed,0.386155
+gavotte_tile_recovered,hold_slack_ns,0.00806
+gavotte_tile_recovered,leakage_share_of_closed,0.4222
 gavotte_tile_recovered,period_ns,0.941176
-gavotte_tile_recovered,power_mw,7.62552
+gavotte_tile_recovered,power_mw,7.64202
 gavotte_tile_recovered,setup_slack_ns,0.022405
 gavotte_tile_recovered,synth_cells,24893
 gavotte_tile_recovered,timed_endpoints,20744
