@@ -149,17 +149,19 @@ analysed with these points as ideal sources, so the SoC must feed them from
 bumps or straps of at least that strength.
 
 The static IR-drop limit of 3% per rail is shared between the levels as
-listed below, with the drop measured at sign-off (run r05).
+listed below, with the drop measured at sign-off on the recovered levels
+(run r10).
 
 ============ ========== =================================
 Level        Share      Measured
 ============ ========== =================================
-gavotte_tile 1%         0.25%
-gavotte      2%         0.82% on VDD, 0.95% on VSS
+gavotte_tile 1%         0.25% on VDD, 0.22% on VSS
+gavotte      2%         1.02% on VDD, 0.96% on VSS
 ============ ========== =================================
 
-The analysis takes 3 mW for each SRAM. The tile drew 7.78 mW on the
-testbench's workload (run r05).
+The analysis takes 3 mW for each SRAM. On the testbench's workload at TT the
+recovered tile drew 7.64 mW and the recovered top, with its tiles, 156.6 mW
+(run r10).
 
 6 Timing views
 ==============
@@ -264,5 +266,11 @@ block exponent) are in the Gavotte-MUD interface specification, section 4.
 9 Sign-off state
 ================
 
-The views are handed off from databases whose sign-off state is changing.
-For what is not signed off, see the README's open items.
+The views are those of release 1.0 (run r10). The tile, closed and
+recovered, has SIGNOFF PASS, and the recovered tile passes the release
+bars. Both tops pass every check of the sign-off command but two, which
+stay open: the mutation score of the top's draw (25 of 30 caught, against
+26) and the die-area goal of the outline (124,120 um2 against 123,500).
+Neither changes a view. The top's starting utilization (48.3% against 56%)
+is open for the same reason as its die area. Flat timing of the recovered
+pair leaves 2.0 ps of setup at SS, inside tile 15.

@@ -662,13 +662,13 @@ drop_saturation         DROP_COUNT stopping at 65,535
 -------------------------
 
 The sign-off command's coverage and mutation checks were run in the whole
-sign-off run of each level: the tile in run r05 and the top, on the changed
-RTL, in run r08. The tile's run tests its sixteen instances through the
-top-level bench and draws its mutants from the tile's modules only. The
-figures are listed below.
+sign-off run of each level, last in run r10. The tile's run tests its
+sixteen instances through the top-level bench and draws its mutants from
+the tile's modules only. The figures, which repeat those of runs r05 (tile)
+and r08 (top), are listed below.
 
 ================================ ========== ========== ==========
-Figure                           Tile r05   Top r08    Bar
+Figure                           Tile r10   Top r10    Bar
 ================================ ========== ========== ==========
 Lines covered                    99.3%      96.1%      90%
 Branches covered                 96.3%      91.9%      90%
@@ -683,9 +683,10 @@ rises during a bus reset. Of the five survivors of the top's draw, four
 never reads, the bundle cycle counter running while idle, and the root's
 exponent valid without reset) and the control draw's register read data
 captured every cycle were proved equivalent at the block's ports by formal
-runs listed in tests/formal/README.rst. The weight reset stage stuck high
-and the extra H reads in the Gram preamble are analysed only, without a
-proof. The tile's survivors (an inverted clock at one clock gate, one bit of
+runs listed in tests/formal/README.rst. For the weight reset stage stuck
+high, a formal run proves that every weight SRAM write outside a core
+reset is equal, and the comparison at the ports had no answer. The extra H
+reads in the Gram preamble are analysed only, without a proof. The tile's survivors (an inverted clock at one clock gate, one bit of
 a low accumulator half on the pivot path, a lost reset of a late-slot valid,
 the diagonal flag of entry 0 and a tile's exponent delay without reset) are
 invisible at the top's ports. Their formal proof did not finish, and the
