@@ -110,6 +110,7 @@ netlists of both levels and on the recovered final netlists (16 chains,
 
 The release runs and the plain runs were not made by one make command: the
 plain runs followed the Makefile fix on the rebuilt layouts, and the two
-release runs were started one at a time. CI was not run on this commit.
+release runs were started one at a time. CI passed on the release commit
+7fbf732 in 1,569 s (README).
 The 5,226 slew and load buffers of the top's routing stage stay in the
 layout (tools/README.rst gives their cause).

@@ -72,8 +72,11 @@ figure of release 1.0 (run r10, commit 5346bee) unless another run is named.
 | Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%), 17 of 20; tile 27 of 30, 19 of 20 | r10 | open |
 | Sign-off | SIGNOFF PASS at every level | tile PASS at both stages; top OPEN on mutants and die area | r10 | open |
 
-CI (`make ci`) passed in 1,251 s on commit 81ee6b5; it was not run on the
-release commit.
+CI (.ci/run, which calls `make ci`, with an empty HOME and an empty build
+folder) passed all 14 steps in 1,569 s on commit 7fbf732, the release
+commit. The top's bench, coverage and mutation checks take 1,084 s of it,
+side by side with the tile's, so CI runs about six minutes over the 20
+minutes aimed at; nothing is left out.
 
 ## Repository
 
