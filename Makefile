@@ -111,7 +111,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 $(TOP)/synth_counts.txt: $(TOP)/synth.v $(TILE_VIEW_FILES)
 	$(call timed,$(TOP),synth_counts,$(TOP_ENV) $(call layout,flow/synth_counts.tcl))
 
-$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE_VIEW_FILES) $(TILE)/floorplan_sizes.txt $(TOP_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte/floorplan.tcl flow/gavotte/setup.tcl flow/gavotte/eco.tcl),$(TOP_SPINE)))
+$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE_VIEW_FILES) $(TILE)/floorplan_sizes.txt $(TOP_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte/floorplan.tcl flow/gavotte/setup.tcl flow/gavotte/eco.tcl tools/hooks/gavotte_*.tcl),$(TOP_SPINE)))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call timed,$(TOP),floorplan,$(TOP_ENV) $(call layout,flow/gavotte/floorplan.tcl))
 

@@ -63,6 +63,15 @@ proc save_stage {name} {
   write_def $build/$name.def
 }
 
+# ---------------------------------------------------------------- hooks
+# Settings that only the router understands stand in $LAYOUT_HOOKS/NAME.tcl.
+# A level without such settings has no file.
+proc run_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} { error "LAYOUT_HOOKS is not set" }
+  set file $::env(LAYOUT_HOOKS)/$name.tcl
+  if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
 # ---------------------------------------------------------------- timing setup
 # The flow times with scan_en free, so that its net gets a buffer tree and the
 # shift paths are repaired too. The modes' own SDC files hold it by case analysis.

@@ -95,16 +95,51 @@ foreach inst $srams {
   [$inst findITerm clk] connect $best
 }
 
-# The SRAM's clock pin loads a leaf as much as fifty registers do, which left
-# the clock slew at the wrapper registers beside it over 60 ps at TT. A buffer
-# of its own beside the pin takes that load off the leaf.
+# Each SRAM is clocked ahead of the registers that write it, so that its
+# 50 ps input hold is met without buffers in the data. The clock pin gets a
+# buffer of its own beside it (at the SRAM's top corner), which takes the
+# pin's load off the leaf. The buffer then moves up the tree, one level at a
+# time, until every input of the SRAM meets hold at both corners with
+# sram_hold_margin in hand. Writes lose what reads gain, and both keep
+# hundreds of picoseconds of setup slack.
+set sram_hold_margin 15
+set sram_clock_levels 6
+proc sram_input_slacks {name} {
+  set hold Inf
+  set setup Inf
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} continue
+    set hold  [expr {min($hold, [get_property $pin slack_min])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  list $hold $setup
+}
+set sram_clock_plan {}
+estimate_parasitics -placement
 foreach inst $srams {
   set name [$inst getName]
   set box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {[$inst getOrient] eq "MY" ? [ord::dbu_to_microns [$box xMax]] + 1.0 : [ord::dbu_to_microns [$box xMin]] - 1.0}]
-  set pin_y [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/clk] -location [list $pin_x $pin_y] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/clk] -location [list $pin_x $pin_y] \
+                -buffer_name sram_clock_buffer -net_name sram_clock]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  estimate_parasitics -placement
+  lassign [sram_input_slacks $name] hold setup
+  set level 0
+  while {$hold < $sram_hold_margin && $level < $sram_clock_levels} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+    set parent [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    incr level
+    estimate_parasitics -placement
+    lassign [sram_input_slacks $name] hold setup
+  }
+  lappend sram_clock_plan [list $name $level [[$input getNet] getName] $hold $setup]
 }
 detailed_placement
 
@@ -158,6 +193,12 @@ puts $channel [format "%-22s %10s %10s %10s" tile pin_ps inside_ps total_ps]
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "gavotte_tile" ? [$inst getName] : [continue]} }]] {
   set arrival [get_property [get_pins $inst/core_clk] arrival_max_rise]
   puts $channel [format "%-22s %10.1f %10.1f %10.1f" [string map {\\ {}} $inst] $arrival $inside [expr {$arrival + $inside}]]
+}
+puts $channel ""
+puts $channel [format "%-22s %7s %-40s %10s %10s" sram levels_up clock_net hold_ps setup_ps]
+foreach row $sram_clock_plan {
+  lassign $row name level net hold setup
+  puts $channel [format "%-22s %7d %-40s %10.1f %10.1f" $name $level $net $hold $setup]
 }
 close $channel
 

@@ -19,9 +19,9 @@ set tap_master    TAPCELL_ASAP7_75t_R
 set tap_pitch     25
 set weight_sram   {wbuf|weight|wmem}
 
-# Beside each SRAM's pins: a register for every pin and about five hold
-# buffers for every input pin, at half density.
-set hold_buffers  5
+# Beside each SRAM's pins: a register for every pin, at half density. The
+# SRAMs are clocked ahead of these registers (clock.tcl), so their inputs
+# need no hold buffers.
 set strip_density 0.5
 
 # ---------------------------------------------------------------- objects
@@ -99,17 +99,13 @@ set array_width [expr {8 * $pitch_x - $channel}]
 # Each end column holds two upright SRAMs, one above and one below the spine,
 # and a strip of rows beside their pins. Rows stand only beside the SRAMs:
 # the end column above the upper and below the lower SRAM is blocked.
-set input_pins 0
 set signal_pins 0
 foreach mterm [$sram_master getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} continue
-  incr signal_pins
-  if {[$mterm getIoType] eq "INPUT"} { incr input_pins }
+  if {[$mterm getSigType] eq "SIGNAL"} { incr signal_pins }
 }
-set buffer [$db findMaster BUFx2_ASAP7_75t_R]
-set flop   [$db findMaster SDFHx1_ASAP7_75t_R]
-set strip_area  [expr {2 * ($input_pins * $hold_buffers * [master_area $buffer] + $signal_pins * [master_area $flop]) / $strip_density}]
-set strip_width [expr {max(4.0, $strip_area / (2 * $sram_height))}]
+set flop        [$db findMaster SDFHx1_ASAP7_75t_R]
+set strip_area  [expr {2 * $signal_pins * [master_area $flop] / $strip_density}]
+set strip_width [expr {$strip_area / (2 * $sram_height)}]
 set end_min     [expr {$edge_margin + $sram_width + 2 * $sram_halo + $strip_width}]
 set end_west    [expr {ceil($end_min / $grid_x) * $grid_x}]
 set end_east    [expr {ceil($end_min / 0.054) * 0.054}]
@@ -347,8 +343,8 @@ line spine_height_wired [format %.3f $spine_wired] um [format "%d / %.2f / %.2f 
 line spine_height_routed [format %.3f $spine_routed] um "lowest spine routed with no violation (run r06)"
 line spine_height_min [format %.3f $spine_min] um "the larger of the two"
 line spine_height [format %.3f $spine] um $spine_rule
-line strip_width [format %.3f $strip_width] um [format "(%d pins x SDFHx1 + %d inputs x %d BUFx2) x 2 SRAMs / %.1f density / 2 SRAM heights = %.2f, at least 4" \
-  $signal_pins $input_pins $hold_buffers $strip_density [expr {$strip_area / (2 * $sram_height)}]]
+line strip_width [format %.3f $strip_width] um [format "%d pins x SDFHx1 x 2 SRAMs / %.1f density / 2 SRAM heights" \
+  $signal_pins $strip_density]
 line end_min [format %.3f $end_min] um [format "%.2f margin + %.2f SRAM + 2 x %.2f halo + %.2f strip" $edge_margin $sram_width $sram_halo $strip_width]
 line end_west [format %.3f $end_west] um "end_min up to the $grid_x um grid, so that the tiles stand on it"
 line end_east [format %.3f $end_east] um "end_min up to the 0.054 um site"
@@ -369,5 +365,6 @@ line wires_for_target [expr {max(0, int(($spine_util - 2 * $tile_halo_y) * $trac
 close $record
 
 source [file dirname [info script]]/eco.tcl
+run_hook gavotte_floorplan
 
 save_stage floorplan
