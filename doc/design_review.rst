@@ -19,6 +19,14 @@ covers it. The result column names the state at the commit of this file:
 "passed" means that the named bench run or check passes on the RTL or layout
 of that commit.
 
+The end columns, the SRAM clocks and the repair after global routing were
+reviewed later from the requirements and the changed specification alone
+(findings EC-1 to EC-10). Nothing has been run against these findings yet,
+so their result is open. A row of severity none records a case that was
+worked through and found sound. The SRAM figures rest on the kit's typical
+view, which gives the same 50 ps setup and hold and 218 ps clock-to-output at
+both corners, and are estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 18 8
@@ -218,3 +226,161 @@ of that commit.
      - Bench workload (1,952 cycles, column step 20) and the sign-off runs
        of run r06.
      - passed: bench; see r06
+   * - EC-1
+     - Setup of the SRAM writes and reads with each SRAM clocked ahead of
+       its wrapper registers, 28 ps uncertainty, 5% OCV and the 218 ps
+       clock-to-output derated 10% (239.8 ps), at SS in the functional mode
+       (941.176 ps) and in scan shift (10 ns).
+     - none
+     - None needed. Writes lose the lead (at most 105.4 ps at SS) and keep
+       382.9 ps at worst (u_wbuf0), and reads gain it and keep 219.4 ps
+       (u_wbuf1). Scan shift adds 9,058.8 ps to both.
+     - Sign-off slack check, setup, in both modes at SS and FF.
+       scripts/sram_timing.tcl's table.
+     - open
+   * - EC-2
+     - Write hold at FF is the tightest SRAM check. Against 50 ps of SRAM
+       hold, 8 ps uncertainty and 5% OCV behind the common point, u_hbuf1
+       keeps 16.7 ps on a 23.8 ps lead in r11, only 1.7 ps above the 15 ps
+       with which its tap was chosen on estimated wires. Every picosecond
+       that the routed input net of the BUFx4, the sign-off extraction or a
+       Vt swap of that buffer in leakage recovery takes from the lead comes
+       off this slack, in both modes.
+     - low
+     - The 15 ps held on the routed wires of r11. Leakage recovery leaves
+       the four SRAM clock buffers and the clock tree unchanged, and the lead
+       is judged again on the recovered database. A routed write hold below
+       15 ps moves the tap one level up before the top is routed again.
+     - Sign-off slack check, hold, in both modes at FF on the recovered
+       database. scripts/sram_timing.tcl's table.
+     - open
+   * - EC-3
+     - The read hold of a path from the SRAM is about 196.2 ps (218 ps
+       derated 10%) less 8 ps less 1.05 times the lead. That is 77 ps for
+       u_wbuf1 at SS (lead 105.4 ps, table 75.2 ps), and it reaches zero at
+       a lead of about 179 ps, but the tap search stops on write hold alone
+       and has no ceiling. At FF the table's read hold stays between 42.5
+       and 44.4 ps over leads from 23.8 to 54.8 ps, where the path from the
+       SRAM would keep about 131 ps, so the column shows other paths at
+       those registers. A real FF view with a clock-to-output below about
+       73 ps would fail u_wbuf1.
+     - low
+     - The table adds the worst hold of the paths that start at each SRAM's
+       clock pin, and the tap search also stops before that slack falls
+       below 15 ps, a lead of about 165 ps at SS with the typical view.
+     - scripts/sram_timing.tcl's table with a column for paths from the SRAM
+       clock pin. Sign-off slack check, hold, in both modes at SS and FF.
+     - open
+   * - EC-4
+     - In scan shift the wrapper registers load their scan inputs, so
+       ce_in, we_in, addr_in and wd_in follow the chain data at every 10 ns
+       edge and each SRAM reads and writes at random addresses. The H and
+       weight bundles held in the SRAMs are lost. rd_out reaches only the
+       deselected D inputs, so no unknown enters a chain, and the shift paths
+       between strip registers run on the registers' leaf clocks, not on the
+       SRAM's early clock. Section 8 does not say which lanes take the 1,064
+       strip registers, which lie outside the spine.
+     - low
+     - No change to the RTL, because only the shift mode is required.
+       Section 8 states that a shift leaves the SRAM contents undefined, that
+       the SRAM pin checks stay timed in the shift mode, and that the strip
+       registers join the lanes by height like the spine's.
+     - Scan shift simulation of the top through every chain. Sign-off slack
+       check, hold at the SRAM pins, in the shift mode at SS and FF.
+       Floorplan check (chains).
+     - open
+   * - EC-5
+     - The strip rows are 2.34 um (43 sites) long at the east end and
+       3.08 um (57 sites) at the west, between an SRAM's halo and a tile.
+       The tap insertion gives rows under 14 um beside a macro neither taps
+       nor end caps, so the 622 strip rows at each end, which hold all 1,064
+       wrapper registers, have no well tap, contrary to section 6.4. Any row
+       left in the 2.16 um channels between tiles is in the same state, and
+       section 6.1 does not block them.
+     - medium
+     - After the tap insertion the floorplan script places a tap cell in
+       every strip row that has none, found by query of the rows beside each
+       SRAM, and the channels between tiles get no rows. A tap of a few
+       sites still leaves an east row the 25 sites of an SDFHx1.
+     - Placement check's taps on the placed top. Floorplan check (a tap in
+       every strip row, no rows in the channels).
+     - open
+   * - EC-6
+     - An east strip row of 43 sites holds one SDFHx1 (25 sites, the cell
+       of the strip's derivation) and never two. The 128 rd_out pins and the
+       128 wd_in pins each span 36.6 um (136 rows), so 94% of the rows beside
+       them hold a register, and the SRAM clock buffer, the leaf clock
+       buffers, the hold buffers and the taps of EC-5 share the 18 sites
+       left in each row. The half density of section 6.2 is an area figure
+       and hides this. With the tiles' 0.54 um halo at the array's end edges
+       as well, an east row would have 33 sites.
+     - low
+     - Section 6.4 gives the strip's row length in sites (at least 43 at the
+       east end) and applies the tile halo only at the spine edges. The
+       floorplan check counts the sites of each strip row.
+     - Floorplan check. Placement check on the placed top. Layout picture of
+       the east end.
+     - open
+   * - EC-7
+     - The tile array starts 2.88 um further west, at 23.04 um. The top's
+       M7 straps of one net, 10.8 um apart from the die origin, fall 9.36,
+       5.76 and 2.16 um inside successive tile columns, because the 57.60 um
+       tile pitch is not a multiple of 10.8 um, and a strap lies in the
+       channel east of the third and sixth columns from the west.
+     - none
+     - Every tile still has five straps of each net across its M6 straps
+       (55.44 um over a 10.8 um pitch), and each SRAM has one or two. The
+       tiles and their M5 spine-edge pins stay on the top's vertical tracks,
+       because 23.04 um is 640, 480 and 360 pitches of M1 and M3 (0.036 um),
+       M5 (0.048 um) and M7 (0.064 um), and 57.60 um is 1,600, 1,200 and
+       900. Mirroring in X keeps every x position.
+     - Sign-off power grid and static IR-drop check of the top. Floorplan
+       check (tile origins on the 0.576 um grid). Layout picture.
+     - open
+   * - EC-8
+     - The move leaves the M4 and M6 side pins as they were, because those
+       layers run horizontally, but their tracks depend on the tiles' y
+       positions, which section 6.2 does not give. The die is 904 rows
+       (244.08 um) against 243.84 um of tiles and spine. With the 0.24 um
+       split between the two edges, the upper row starts at 129.72 um,
+       0.024 um off the M4 grid and 0.056 um off the M6 grid. The mirrored
+       row also needs the tile's own track offsets to match after the flip.
+     - low
+     - Section 6.2 puts the 0.24 um at one die edge and both tile rows on the
+       0.192 um grid common to M4 and M6, with the mirrored row checked
+       against the tile's track offsets. The floorplan check tests every tile
+       pin against the top's M4, M5 and M6 tracks.
+     - Floorplan check (pins on tracks). Pin access in the top's detailed
+       routing.
+     - open
+   * - EC-9
+     - Section 6.4 takes the end edges' ports past the SRAMs on M4 and M6,
+       but the SRAM's obstruction covers M4 over its whole 16.72 x 84 um, and
+       the corners of about 28 um at both ends of each end edge are blocked
+       on M1 to M6, so a pin placed there has no route. M4 remains only in
+       the spine's 15.36 um, where about 250 west ports (the 128-bit stream,
+       AXI4-Lite, clocks, resets, scan inputs and scan_en) would take most of
+       the 280 places at every second M4 and M6 track. Beside the SRAMs only
+       M6 passes, with 2,625 tracks.
+     - medium
+     - Ports beside the SRAMs go on M6, M4 ports only in the spine's height,
+       and none in the corner spans, by pin constraints found from the SRAM
+       and corner positions. The 488 ps left to the channel estimates after
+       the 425 ps input delay and 28 ps uncertainty covers the extra 100 um
+       from a port beside an SRAM. Section 6.4 is corrected.
+     - Floorplan check (pin sides, layers and spans). Global routing of the
+       top with no unrouted port net. Layout picture of the west end.
+     - open
+   * - EC-10
+     - Section 6.5 says that the repair after global routing mends only
+       slew, capacitance, fanout and wire length. Read as written, no setup
+       or hold repair follows global routing, so a hold miss from routed
+       wires at the SRAM inputs (EC-2) or between the spine's registers
+       would reach sign-off unmended.
+     - low
+     - Section 6.5 states that setup and hold repair still run after global
+       routing, with the SRAM clock buffers and the tree left fixed, and that
+       only the edge-rate buffering is off for the top.
+     - Sign-off slack check in both modes at SS and FF. The repair report of
+       the global routing stage.
+     - open
