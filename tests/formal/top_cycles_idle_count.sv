@@ -69,9 +69,9 @@ module top_cycles_idle_count
   assign done = g_copy[0].bundle_done;
 
   // ---------------------------------------------------------------- bundle length
-  // No bundle lasts 61,440 cycles: the specification asks for 4,800 at most
-  // (2,400 per two resource blocks), and the original's own count of the
-  // bundle in flight stands for its length.
+  // The original's count of the bundle in flight stays below 61,440. This is
+  // a claim about the design, not about its inputs, and top_cycles_bound
+  // asserts it on the engine alone.
   always_comb begin
     assume (cycles[0] < 16'hF000);
   end

@@ -9,10 +9,17 @@ module top_tile11_passline_stage8 (
 );
 
   // A tile's pass line skips by the tile register, which takes the strap
-  // tile_index in every cycle, and the top ties the strap of g_tile[11] to
-  // 11. At one lane the line has 18 stages. scan_en is 0 in functional mode.
-  localparam logic [3:0] SKIP  = 4'd11;
-  localparam int         DEPTH = 18;
+  // tile_index in every cycle. The top ties the strap of g_tile[11] to 11
+  // (proved in top_tile11_strap), so the skip is 0 until the first edge and
+  // 11 from then on. At one lane the line has 18 stages. scan_en is 0 in
+  // functional mode.
+  localparam int DEPTH = 18;
+
+  logic [3:0] skip;
+
+  always_ff @(posedge clk) begin
+    skip <= 4'd11;
+  end
 
   logic [35:0] out_data [2];
 
@@ -23,7 +30,7 @@ module top_tile11_passline_stage8 (
     .scan_en  (1'b0),
     .enable   (enable),
     .in_data  (in_data),
-    .skip     (SKIP),
+    .skip     (skip),
     .out_data (out_data[0])
   );
 
@@ -34,7 +41,7 @@ module top_tile11_passline_stage8 (
     .scan_en  (1'b0),
     .enable   (enable),
     .in_data  (in_data),
-    .skip     (SKIP),
+    .skip     (skip),
     .out_data (out_data[1])
   );
 
