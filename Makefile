@@ -188,11 +188,16 @@ SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 FLAT_TOP    ?= gavotte
 FLAT_TILE   ?= gavotte_tile
 FLAT_TAG    ?=
+# Flat timing runs in OpenSTA, the sign-off's timer. The router's own timer
+# adds delay where it takes gate inputs to switch together, which cost tile
+# 15's MAC path 20 ps that sign-off does not see (run r11).
+FLAT_STA := sta -no_init -threads $(THREADS) -exit
+
 flat-timing:
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  log=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_$${mode}_$${corner}.log; \
 	  MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) \
-	    $(call layout,scripts/flat_timing.tcl) > $$log 2>&1 || status=1; \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -h "^flat_timing" $$log || { echo "flat_timing: no verdict in $$log"; status=1; }; \
 	done; done; exit $$status
 
@@ -201,9 +206,9 @@ flat-timing:
 test-flat-timing:
 	$(call expect_failure,flat-uncertainty,MODE=func CORNER=SS TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) \
 	  TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) FLAT_SDC=tests/cases/bad/flat_setup_uncertainty.sdc \
-	  $(call layout,scripts/flat_timing.tcl),flat_timing: FAIL)
+	  $(FLAT_STA) scripts/flat_timing.tcl,flat_timing: FAIL)
 	$(call expect_failure,flat-no-parasitics,MODE=func CORNER=SS TOP_OUT=tests/cases/bad \
-	  TILE_OUT=tests/cases/bad $(call layout,scripts/flat_timing.tcl),flat_timing: could not run)
+	  TILE_OUT=tests/cases/bad $(FLAT_STA) scripts/flat_timing.tcl,flat_timing: could not run)
 
 # Every configuration: the tiles first, side by side, then the tops, whose
 # levels check reads the tiles' runs. SIGNOFF_FLAGS adds flags to every run
