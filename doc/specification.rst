@@ -482,8 +482,8 @@ stand upright (84 um tall) in widened ends of the spine beyond the tile rows:
 the two H SRAMs at the west end (MY, pins facing east) and the two weight
 SRAMs at the east end (R0, pins facing west), one above and one below the
 spine in each end, with a strip of rows beside the pins for the wrapper
-registers and the hold buffers of the SRAM inputs. The end columns have rows
-only beside the SRAMs, and the rest of each end column is blocked. The
+registers. The end columns have rows only beside the SRAMs, and the rest of
+each end column is blocked (section 6.4). The
 channel-estimate, AXI4-Lite, clock, reset and scan-in ports are on the west
 edge and the weight and scan-out ports on the east edge.
 
@@ -512,9 +512,10 @@ Channels between tiles           2.16 um              tile pitch 57.60 um, at mo
 Wires at the busiest spine cut   325                  120 broadcast + 61 up path + 128 H + 16 scan
 Spine for the bus wires          12.48 um             325 / 48% / 62.38 tracks per um (M2, M4, M6) + 2 x 0.54 um halos
 Central spine                    15.36 um             lowest spine routed with no violation (run r06)
-End columns                      25.92 and 23.98 um   margin + 16.72 um SRAM + halos + 4 um strip
-Die                              508.5 x 244.1 um     aspect 2.08, 124,115 um2
-Top starting utilization         48.3%                target 56%, which would need an 11.52 um spine
+Strip beside the SRAM pins       2.31 um              266 pins x SDFHx1 x 2 SRAMs / 0.5 density / 2 x 84 um
+End columns                      23.04 and 22.30 um   1.08 um margin + 16.72 um SRAM + 2 x 1.08 um halo + strip
+Die                              503.98 x 244.08 um   aspect 2.06, 123,012 um2 (goal 123,500 um2)
+Top starting utilization         50.9%                target 56%, which would need an 11.52 um spine
 ================================ ==================== =======================================================
 
 The busiest cut of the spine lies in the west half, where one copy of the
@@ -533,9 +534,34 @@ placement a cut in the west half is crossed by about 440 nets. Spines from
 at 12.48 and 13.44 um, where 1,053 nets must cross a cut west of the centre
 that has 752 tracks. Packing the sequencer into a region at the centre made
 the overflow worse, and so did a lower placement density. From 15.36 um up,
-detailed routing finished with no violation. The floorplan therefore takes
-15.36 um, and the die misses the outline goal of 123,500 um2 by 0.5%. The
-miss and its figure are listed in signoff/pending.
+detailed routing finished with no violation.
+
+With the edge-rate buffers of section 6.5 gone, 14.40 and 13.44 um were
+tried again (run r11). Global routing stopped at both: at 14.40 um, 512 nets
+must cross a cut just east of tile column 2 that has 436 tracks, and at
+13.44 um, 1,324 nets must cross the boundary of an area east of the centre
+that has 1,064. At 15.36 um the same cut is crossed by 530 nets at placement,
+which the router still fits. The table below lists the nets that cross it,
+by the units at their two ends.
+
+==================================================== ======
+Nets across the cut east of tile column 2 (15.36 um)   Nets
+==================================================== ======
+Broadcast, half register to the western tiles           179
+Sequencer to the shared broadcast register               117
+Sequencer to itself, mostly the inverse square root      103
+Up path, western tiles to the half register               61
+Up path root to the sequencer                             36
+Other                                                     34
+==================================================== ======
+
+Only the sequencer's own wires depend on placement. A region that held the
+inverse-square-root unit east of the centre moved the overflow to the centre,
+where 607 nets then had 420 tracks, with or without its logic cones in the
+region (run r11). The register interface and the stream logic, which the
+opened end corners could take, send about ten wires across the cut, so a
+region for them there would not relieve it. The floorplan therefore keeps
+15.36 um. With the end columns of section 6.4 the die meets the outline goal.
 
 6.3 Spine timing
 ----------------
@@ -556,6 +582,39 @@ gates about 610 ps, which leaves nothing. Both buses must therefore stay on
 M4 and M6, and the chain needs gates of at least the x2 drive or a repeater
 between columns. These are estimates that the sign-off timing replaces.
 
+6.4 End columns
+---------------
+
+Each end column is the edge margin, the SRAM, a halo on each side and the
+strip of rows beside the SRAM pins. The strip holds a wrapper register for
+each of the SRAM's 266 signal pins at half density, which needs 2.31 um over
+the two SRAM heights. The SRAM inputs need no hold buffers, because the
+SRAMs are clocked ahead of their wrapper registers (section 7.1). The west
+end is rounded up to the 2.88 um grid (23.04 um), which keeps the tiles and
+their pins on the top's tracks of every vertical layer. The east end is
+rounded to the 0.054 um site (22.30 um). Tapcell puts an end cap, which is
+the tap cell, at both ends of every row segment, so the strips' rows beside
+the SRAMs have taps although they are shorter than the 25 um tap pitch.
+
+The corners of each end column, above the upper SRAM and below the lower
+one, are about 23 um x 28 um. They stay blocked for cells and for M1 to M6,
+because no logic needs them at the 15.36 um spine (section 6.2). No port
+stands in them. Ports within the spine's height use M4 and M6, and the rest
+stand beside the SRAMs on M6, which passes over the SRAMs' M1 to M4
+obstruction, nearest the spine first (section 6.1).
+
+6.5 Repair after global routing
+-------------------------------
+
+After global routing the router also buffers nets that run into or over
+hardened blocks, to sharpen their edges against coupling from switching
+neighbours. That took 5,226 buffers in run r10, and no limit asks for it.
+It is turned off for the top. The repair after global routing still mends
+slew, capacitance, fanout and wire length against the libraries' and the
+constraints' limits, and setup and hold are repaired after it as before. The sign-off electrical check judges all three on
+the routed and extracted layout. The setting, which is the router's own,
+stands with the tool settings (tools/README.rst).
+
 7 Clocks, resets and modes
 ==========================
 
@@ -572,6 +631,56 @@ both clocks as above. The scan shift mode runs both clock ports at 10 ns with
 scan_en held at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both
 modes.
 
+7.1 SRAM clocks
+---------------
+
+core_clk runs from the west pin along a trunk of buffers in the middle of
+the spine to its centre, where the tree of the tiles' clock pins and the
+spine's registers begins. The tree puts each tile pin ahead of the spine's
+registers by the tile's own insertion delay. The SRAMs' clock pins are kept
+off the tree while it is built, because the tree builder would give them a
+tree of their own, clocked well ahead of the registers around them.
+
+The kit's SRAM view asks 50 ps of hold on every input at every corner, and
+its clock-to-output is 218 ps. A wrapper register whose clock reached the
+SRAM at the same time would deliver its data about 44 ps after the edge at
+FF, less than the 50 ps hold, the 8 ps uncertainty and 5% OCV on the
+clock paths behind their common point. Each SRAM is therefore clocked
+ahead of its wrapper registers. Its clock pin gets a BUFx4 of its own beside
+the pin, at the SRAM's upper corner, fed from the tree net a few levels
+above the leaf of the nearest registers. The buffer's input moves up the
+tree one level at a time, six levels at most, until every input of the SRAM
+meets hold at both corners with 15 ps in hand on estimated wires. Writes lose that lead from
+their setup slack and reads gain it, and both keep hundreds of picoseconds.
+Reads lose it from their hold slack, which the 218 ps clock-to-output
+covers up to a lead of about 170 ps at FF. The leakage recovery keeps the
+clock tree's cells and the SRAM clock buffers as they are. The table below
+gives the lead and the worst slack of each SRAM's writes (its input pins)
+and of the registers behind its read data (over all their paths, so a read
+hold figure can belong to another path into the same register) on the
+routed layout of run r11, in the functional mode. The shift mode has the
+same hold slack.
+
+============== ====== ======== ========= ========= ========= =========
+SRAM           Corner Lead     Write     Write     Read      Read
+                      (ps)     setup     hold      setup     hold
+============== ====== ======== ========= ========= ========= =========
+u_hbuf0.u_ram  SS     61.9     450.4     107.8     372.2     107.3
+u_hbuf1.u_ram  SS     43.5     523.3     88.9      478.1     101.7
+u_wbuf0.u_ram  SS     94.8     382.9     131.6     443.8     90.1
+u_wbuf1.u_ram  SS     105.4    484.4     115.5     219.4     75.2
+u_hbuf0.u_ram  FF     29.0     675.2     22.8      643.7     44.1
+u_hbuf1.u_ram  FF     23.8     705.3     16.7      635.7     42.5
+u_wbuf0.u_ram  FF     45.3     645.7     32.8      619.5     44.4
+u_wbuf1.u_ram  FF     54.8     686.0     33.2      567.5     43.3
+============== ====== ======== ========= ========= ========= =========
+
+The plan took the hold buffers of the top from 6,169 to 2,937, and those
+beside the SRAM inputs from 4,742 to 2 (runs r10 and r11). Of those left,
+1,518 are on paths from input ports or to output ports, whose budgets allow
+a minimum delay of 0, 763 on paths from the tiles and 655 between the
+spine's own registers.
+
 8 Test and Vt
 =============
 
@@ -583,7 +692,11 @@ row's. Chain c starts at the west end of its lane beside its scan_in pin, runs
 east through the lane's registers, turns into tile c's two chains where it
 passes the tile's scan_in pin, and runs on east to its scan_out pin. Each
 chain therefore crosses every cut of the spine once. The
-AXI4-Lite domain's registers form one segment behind a lockup latch. Clock
+AXI4-Lite domain's registers form one segment behind a lockup latch. The
+SRAMs' wrapper registers in the end columns belong to the lanes at their
+height, like every other spine register. The SRAMs keep their clock in
+shift mode and take shifted data on their enables, so their contents are
+lost during shift. Scan does not test the SRAMs. Clock
 gates are ICG cells behind a wrapper with SE tied to scan_en. SLVT cells are at
 most 25% of the cells of every level, and after leakage recovery RVT cells are
 at least 30% of the cells of each tile and of the top.
