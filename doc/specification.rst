@@ -656,23 +656,22 @@ Reads lose it from their hold slack, which the 218 ps clock-to-output
 covers up to a lead of about 170 ps at FF. The leakage recovery keeps the
 clock tree's cells and the SRAM clock buffers as they are. The table below
 gives the lead and the worst slack of each SRAM's writes (its input pins)
-and of the registers behind its read data (over all their paths, so a read
-hold figure can belong to another path into the same register) on the
-routed layout of run r11, in the functional mode. The shift mode has the
-same hold slack.
+and reads (the paths from its clock pin) on the recovered top of release
+1.1, in the functional mode (scripts/sram_timing.tcl). The shift mode has
+the same hold slack.
 
 ============== ====== ======== ========= ========= ========= =========
 SRAM           Corner Lead     Write     Write     Read      Read
                       (ps)     setup     hold      setup     hold
 ============== ====== ======== ========= ========= ========= =========
-u_hbuf0.u_ram  SS     61.9     450.4     107.8     372.2     107.3
-u_hbuf1.u_ram  SS     43.5     523.3     88.9      478.1     101.7
-u_wbuf0.u_ram  SS     94.8     382.9     131.6     443.8     90.1
-u_wbuf1.u_ram  SS     105.4    484.4     115.5     219.4     75.2
-u_hbuf0.u_ram  FF     29.0     675.2     22.8      643.7     44.1
-u_hbuf1.u_ram  FF     23.8     705.3     16.7      635.7     42.5
-u_wbuf0.u_ram  FF     45.3     645.7     32.8      619.5     44.4
-u_wbuf1.u_ram  FF     54.8     686.0     33.2      567.5     43.3
+u_hbuf0.u_ram  SS     61.9     451.3     107.6     616.2     134.8
+u_hbuf1.u_ram  SS     43.5     523.6     88.7      599.1     150.8
+u_wbuf0.u_ram  SS     94.8     382.9     131.6     598.0     96.9
+u_wbuf1.u_ram  SS     105.4    484.4     115.5     585.8     91.1
+u_hbuf0.u_ram  FF     29.0     675.7     22.6      643.7     161.4
+u_hbuf1.u_ram  FF     23.8     705.5     16.5      635.7     163.3
+u_wbuf0.u_ram  FF     45.3     645.7     32.8      619.5     145.1
+u_wbuf1.u_ram  FF     54.8     686.0     33.2      607.2     138.5
 ============== ====== ======== ========= ========= ========= =========
 
 The plan took the hold buffers of the top from 6,169 to 2,937, and those

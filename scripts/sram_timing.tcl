@@ -6,7 +6,7 @@
 # OUTPUT=FILE, run by the router. Appends one row for each SRAM: the lead of
 # its clock pin over the mean clock arrival of the registers that write it,
 # and the worst setup and hold slack of its writes (its input pins) and of
-# its reads (the registers behind its read data).
+# its reads (the paths from its clock pin).
 
 source [file dirname [info script]]/../flow/lib.tcl
 
@@ -54,13 +54,16 @@ foreach sram [lsort $srams] {
     set wr_setup [expr {min($wr_setup, [get_property $pin slack_max])}]
     set wr_hold  [expr {min($wr_hold, [get_property $pin slack_min])}]
   }
+  # Reads: the paths that start at the SRAM's clock pin
   set rd_setup Inf
   set rd_hold Inf
-  foreach end [get_fanout -from [get_pins $sram/rd_out*] -endpoints_only] {
-    if {[get_property $end direction] ne "input"} continue
-    set rd_setup [expr {min($rd_setup, [get_property $end slack_max])}]
-    set rd_hold  [expr {min($rd_hold, [get_property $end slack_min])}]
+  foreach path [find_timing_paths -from [get_pins $sram/clk] -path_delay max -group_path_count 1] {
+    set rd_setup [expr {min($rd_setup, [get_property $path slack])}]
   }
+  foreach path [find_timing_paths -from [get_pins $sram/clk] -path_delay min -group_path_count 1] {
+    set rd_hold [expr {min($rd_hold, [get_property $path slack])}]
+  }
+  if {$rd_setup == Inf || $rd_hold == Inf} { error "no timed read path from $sram" }
   puts $channel [format "%-6s %-6s %-16s %8.1f %9.1f %9.1f %9.1f %9.1f" $tag $::env(MODE) $sram $lead $wr_setup $wr_hold $rd_setup $rd_hold]
 }
 close $channel
