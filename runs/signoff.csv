@@ -1,33 +1,33 @@
 name,figure,value
 gavotte,bench_bundle_cycles,1952
 gavotte,bench_column_step_cycles,20
-gavotte,cell_area_um2,3795.09
-gavotte,core_area_um2,95698
-gavotte,die_area_um2,124119
+gavotte,cell_area_um2,3122.7
+gavotte,core_area_um2,94844.4
+gavotte,die_area_um2,123012
 gavotte,excepted_endpoints,0
 gavotte,exceptions,2
-gavotte,hold_slack_ns,0.010606
+gavotte,hold_slack_ns,0.011221
 gavotte,period_ns,0.941176
-gavotte,power_mw,158.941
-gavotte,setup_slack_ns,0.04707
+gavotte,power_mw,158.778
+gavotte,setup_slack_ns,0.045086
 gavotte,synth_cells,15175
 gavotte,timed_endpoints,25072
-gavotte,wire_length_um,322401
+gavotte,wire_length_um,315715
 gavotte_recovered,bench_bundle_cycles,1952
 gavotte_recovered,bench_column_step_cycles,20
-gavotte_recovered,cell_area_um2,3795.09
-gavotte_recovered,cell_leakage_share_of_closed,0.207044
-gavotte_recovered,core_area_um2,95698
-gavotte_recovered,die_area_um2,124119
+gavotte_recovered,cell_area_um2,3122.7
+gavotte_recovered,cell_leakage_share_of_closed,0.1402
+gavotte_recovered,core_area_um2,94844.4
+gavotte_recovered,die_area_um2,123012
 gavotte_recovered,excepted_endpoints,0
 gavotte_recovered,exceptions,2
-gavotte_recovered,hold_slack_ns,0.010606
+gavotte_recovered,hold_slack_ns,0.011221
 gavotte_recovered,period_ns,0.941176
-gavotte_recovered,power_mw,156.631
-gavotte_recovered,setup_slack_ns,0.031655
+gavotte_recovered,power_mw,156.482
+gavotte_recovered,setup_slack_ns,0.033385
 gavotte_recovered,synth_cells,15175
 gavotte_recovered,timed_endpoints,25072
-gavotte_recovered,wire_length_um,322401
+gavotte_recovered,wire_length_um,315715
 gavotte_tile,bench_bundle_cycles,1952
 gavotte_tile,bench_column_step_cycles,20
 gavotte_tile,cell_area_um2,4531.81
