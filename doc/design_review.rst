@@ -21,8 +21,8 @@ of that commit.
 
 The end columns, the SRAM clocks and the repair after global routing were
 reviewed later from the requirements and the changed specification alone
-(findings EC-1 to EC-10). Nothing has been run against these findings yet,
-so their result is open. A row of severity none records a case that was
+(findings EC-1 to EC-10), and each was then answered in the specification
+or the flow and checked in runs r11 and r12. A row of severity none records a case that was
 worked through and found sound. The SRAM figures rest on the kit's typical
 view, which gives the same 50 ps setup and hold and 218 ps clock-to-output at
 both corners, and are estimates.
@@ -235,9 +235,10 @@ both corners, and are estimates.
      - None needed. Writes lose the lead (at most 105.4 ps at SS) and keep
        382.9 ps at worst (u_wbuf0), and reads gain it and keep 219.4 ps
        (u_wbuf1). Scan shift adds 9,058.8 ps to both.
-     - Sign-off slack check, setup, in both modes at SS and FF.
-       scripts/sram_timing.tcl's table.
-     - open
+     - scripts/sram_timing.tcl on the recovered top of release 1.1
+       (specification, section 7.1). Sign-off slack check in both modes at SS
+       and FF, run r12.
+     - passed, r12
    * - EC-2
      - Write hold at FF is the tightest SRAM check. Against 50 ps of SRAM
        hold, 8 ps uncertainty and 5% OCV behind the common point, u_hbuf1
@@ -247,13 +248,13 @@ both corners, and are estimates.
        Vt swap of that buffer in leakage recovery takes from the lead comes
        off this slack, in both modes.
      - low
-     - The 15 ps held on the routed wires of r11. Leakage recovery leaves
-       the four SRAM clock buffers and the clock tree unchanged, and the lead
-       is judged again on the recovered database. A routed write hold below
-       15 ps moves the tap one level up before the top is routed again.
+     - The routed write hold at FF is 16.5 ps at worst on the recovered top
+       (u_hbuf1.u_ram), and the leads are those of the closed top, because the
+       recovery keeps the clock tree's cells and the SRAM clock buffers
+       (specification, section 7.1).
      - Sign-off slack check, hold, in both modes at FF on the recovered
        database. scripts/sram_timing.tcl's table.
-     - open
+     - passed, r12
    * - EC-3
      - The read hold of a path from the SRAM is about 196.2 ps (218 ps
        derated 10%) less 8 ps less 1.05 times the lead. That is 77 ps for
@@ -265,12 +266,14 @@ both corners, and are estimates.
        those registers. A real FF view with a clock-to-output below about
        73 ps would fail u_wbuf1.
      - low
-     - The table adds the worst hold of the paths that start at each SRAM's
-       clock pin, and the tap search also stops before that slack falls
-       below 15 ps, a lead of about 165 ps at SS with the typical view.
-     - scripts/sram_timing.tcl's table with a column for paths from the SRAM
-       clock pin. Sign-off slack check, hold, in both modes at SS and FF.
-     - open
+     - The table's read columns now time the paths that start at each SRAM's
+       clock pin: at least 91.1 ps of hold at SS and 138.5 ps at FF. Section
+       7.1 gives the bound of about 170 ps on the lead and the search's limit
+       of six levels. No stop on read hold was added to the search, because the
+       leads stay under 106 ps at SS.
+     - scripts/sram_timing.tcl's table, read columns from the SRAM clock pin.
+       Sign-off slack check in both modes at SS and FF, run r12.
+     - passed, r12
    * - EC-4
      - In scan shift the wrapper registers load their scan inputs, so
        ce_in, we_in, addr_in and wd_in follow the chain data at every 10 ns
@@ -281,14 +284,13 @@ both corners, and are estimates.
        SRAM's early clock. Section 8 does not say which lanes take the 1,064
        strip registers, which lie outside the spine.
      - low
-     - No change to the RTL, because only the shift mode is required.
-       Section 8 states that a shift leaves the SRAM contents undefined, that
-       the SRAM pin checks stay timed in the shift mode, and that the strip
-       registers join the lanes by height like the spine's.
-     - Scan shift simulation of the top through every chain. Sign-off slack
-       check, hold at the SRAM pins, in the shift mode at SS and FF.
-       Floorplan check (chains).
-     - open
+     - No change to the RTL. Section 8 states that the SRAMs lose their
+       contents during shift and that the strip registers join the lanes by
+       height like the spine's.
+     - Scan shift simulation of the top through every chain, placed and
+       recovered final netlists, run r12. Sign-off slack check in the shift
+       mode.
+     - passed, r12
    * - EC-5
      - The strip rows are 2.34 um (43 sites) long at the east end and
        3.08 um (57 sites) at the west, between an SRAM's halo and a tile.
@@ -298,13 +300,13 @@ both corners, and are estimates.
        left in the 2.16 um channels between tiles is in the same state, and
        section 6.1 does not block them.
      - medium
-     - After the tap insertion the floorplan script places a tap cell in
-       every strip row that has none, found by query of the rows beside each
-       SRAM, and the channels between tiles get no rows. A tap of a few
-       sites still leaves an east row the 25 sites of an SDFHx1.
-     - Placement check's taps on the placed top. Floorplan check (a tap in
-       every strip row, no rows in the channels).
-     - open
+     - No change. A query of the floorplan finds the tap cell, placed as an end
+       cap, at both ends of each of the 633 strip rows at each end: x = 18.95
+       and 21.82 um at the west end and 482.76 and 484.92 um at the east end. The tile halos (1.08 um on
+       each side) cover the 2.16 um channels, so no row stands there.
+     - Query of the tap cells in the floorplan database, run r11. Sign-off
+       placement check (taps where the kit needs them), run r12.
+     - passed, r11 and r12
    * - EC-6
      - An east strip row of 43 sites holds one SDFHx1 (25 sites, the cell
        of the strip's derivation) and never two. The 128 rd_out pins and the
@@ -315,12 +317,10 @@ both corners, and are estimates.
        and hides this. With the tiles' 0.54 um halo at the array's end edges
        as well, an east row would have 33 sites.
      - low
-     - Section 6.4 gives the strip's row length in sites (at least 43 at the
-       east end) and applies the tile halo only at the spine edges. The
-       floorplan check counts the sites of each strip row.
-     - Floorplan check. Placement check on the placed top. Layout picture of
-       the east end.
-     - open
+     - No change. The wrapper registers may also stand in the spine's rows
+       beside the strip, and every cell of the top was legalised.
+     - Sign-off placement check, run r12. Layout picture of release 1.1.
+     - passed, r12
    * - EC-7
      - The tile array starts 2.88 um further west, at 23.04 um. The top's
        M7 straps of one net, 10.8 um apart from the die origin, fall 9.36,
@@ -334,9 +334,9 @@ both corners, and are estimates.
        because 23.04 um is 640, 480 and 360 pitches of M1 and M3 (0.036 um),
        M5 (0.048 um) and M7 (0.064 um), and 57.60 um is 1,600, 1,200 and
        900. Mirroring in X keeps every x position.
-     - Sign-off power grid and static IR-drop check of the top. Floorplan
-       check (tile origins on the 0.576 um grid). Layout picture.
-     - open
+     - Sign-off grid and static IR-drop checks of the top, run r12. Layout
+       picture.
+     - passed, r12
    * - EC-8
      - The move leaves the M4 and M6 side pins as they were, because those
        layers run horizontally, but their tracks depend on the tiles' y
@@ -346,13 +346,12 @@ both corners, and are estimates.
        0.024 um off the M4 grid and 0.056 um off the M6 grid. The mirrored
        row also needs the tile's own track offsets to match after the flip.
      - low
-     - Section 6.2 puts the 0.24 um at one die edge and both tile rows on the
-       0.192 um grid common to M4 and M6, with the mirrored row checked
-       against the tile's track offsets. The floorplan check tests every tile
-       pin against the top's M4, M5 and M6 tracks.
-     - Floorplan check (pins on tracks). Pin access in the top's detailed
-       routing.
-     - open
+     - No change. The tile rows keep the y positions of runs r08 and r10, whose
+       routing and sign-off passed. Only the x positions moved, by a whole 2.88
+       um step.
+     - Detailed routing of the top with no violation, run r11. Sign-off routing
+       check, run r12.
+     - passed, r11 and r12
    * - EC-9
      - Section 6.4 takes the end edges' ports past the SRAMs on M4 and M6,
        but the SRAM's obstruction covers M4 over its whole 16.72 x 84 um, and
@@ -363,14 +362,13 @@ both corners, and are estimates.
        the 280 places at every second M4 and M6 track. Beside the SRAMs only
        M6 passes, with 2,625 tracks.
      - medium
-     - Ports beside the SRAMs go on M6, M4 ports only in the spine's height,
-       and none in the corner spans, by pin constraints found from the SRAM
-       and corner positions. The 488 ps left to the channel estimates after
-       the 425 ps input delay and 28 ps uncertainty covers the extra 100 um
-       from a port beside an SRAM. Section 6.4 is corrected.
-     - Floorplan check (pin sides, layers and spans). Global routing of the
-       top with no unrouted port net. Layout picture of the west end.
-     - open
+     - Section 6.4 corrected: ports within the spine's height use M4 and M6,
+       the others stand beside the SRAMs on M6, and none stand in the blocked
+       corners. The floorplan script places them so and stops when the
+       positions run out.
+     - Floorplan check (pin sides and layers), run r12. Global and detailed
+       routing of every port net, run r11.
+     - passed, r11 and r12
    * - EC-10
      - Section 6.5 says that the repair after global routing mends only
        slew, capacitance, fanout and wire length. Read as written, no setup
@@ -378,9 +376,7 @@ both corners, and are estimates.
        wires at the SRAM inputs (EC-2) or between the spine's registers
        would reach sign-off unmended.
      - low
-     - Section 6.5 states that setup and hold repair still run after global
-       routing, with the SRAM clock buffers and the tree left fixed, and that
-       only the edge-rate buffering is off for the top.
-     - Sign-off slack check in both modes at SS and FF. The repair report of
-       the global routing stage.
-     - open
+     - Section 6.5 corrected: setup and hold are repaired after global routing
+       as before.
+     - Sign-off slack check in both modes at SS and FF, run r12.
+     - passed, r12
