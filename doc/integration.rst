@@ -35,8 +35,10 @@ every pin of the two 128-bit streams on M4 at the track pitch, so the upper
 bits of s_axis_h_tdata and m_axis_w_tdata are on M6. The pins are listed
 below with their span along the edge, counted from the die's lower left
 corner. The table was typed from the output of ``make handoff-top-pins``
-(scripts/pin_table.tcl) on the recovered top database of 508.52 x 244.08 um
-(build/gavotte_recovered/final.odb, sha256 eb74b1cc). A new layout of the
+(scripts/pin_table.tcl) on the recovered top database of 503.98 x 244.08 um
+(build/gavotte_recovered/final.odb of release 1.1, sha256 e98ba61a). The
+positions along the edges are those of release 1.0, since the spine and the
+SRAMs kept their heights. A new layout of the
 top moves these positions, and the table written with each hand-off
 (build/handoff/gavotte/gavotte_pins.rst) is then the one that holds.
 
@@ -114,9 +116,9 @@ handoff-top-ss``, ``-tt`` and ``-ff``).
 ====== ==================== ====================
 Corner core_clk (ps)        axil_clk (ps)
 ====== ==================== ====================
-SS     535.3 to 689.5       658.3 to 679.3
-TT     381.7 to 489.3       458.1 to 471.9
-FF     294.6 to 378.6       343.1 to 353.1
+SS     519.9 to 642.1       681.9 to 700.6
+TT     369.9 to 459.0       473.9 to 486.0
+FF     284.2 to 355.5       354.5 to 363.5
 ====== ==================== ====================
 
 4 Resets
@@ -150,18 +152,18 @@ bumps or straps of at least that strength.
 
 The static IR-drop limit of 3% per rail is shared between the levels as
 listed below, with the drop measured at sign-off on the recovered levels
-(run r10).
+(run r12).
 
 ============ ========== =================================
 Level        Share      Measured
 ============ ========== =================================
 gavotte_tile 1%         0.25% on VDD, 0.22% on VSS
-gavotte      2%         1.02% on VDD, 0.96% on VSS
+gavotte      2%         0.82% on VDD, 0.85% on VSS
 ============ ========== =================================
 
 The analysis takes 3 mW for each SRAM. On the testbench's workload at TT the
-recovered tile drew 7.64 mW and the recovered top, with its tiles, 156.6 mW
-(run r10).
+recovered tile drew 7.64 mW and the recovered top, with its tiles, 156.5 mW
+(run r12).
 
 6 Timing views
 ==============
@@ -212,7 +214,11 @@ manifest. The tile's views do not.
   carry the same parasitics up to rounding in the last digit.
 - Flat timing of the block needs the top's netlist and SPEF, the tile's
   netlist, and the tile's SPEF read once for each of the sixteen instances,
-  as scripts/flat_timing.tcl does.
+  as scripts/flat_timing.tcl does. The written SDC keeps the top's own
+  reference registers for the port budgets. The project's SDC, read on the
+  flat netlist, would take its reference from the mean over the tiles'
+  registers as well, which is 46 ps earlier at FF, so scripts/flat_timing.tcl
+  reports the port paths under it and judges only the rest.
 
 7 Scan and shift mode
 =====================
@@ -221,7 +227,7 @@ The top has sixteen scan chains, which enter on scan_in[15:0] at the west
 edge and leave on scan_out[15:0] at the east edge. Chain c runs through a
 share of the spine's core-domain registers and then through tile c's two
 chains. The AXI4-Lite domain's registers form one segment behind a lockup
-latch, in chain 8. Scan uses ASAP7 SDFH flops, which have only QN, so a chain
+latch, in chain 7. Scan uses ASAP7 SDFH flops, which have only QN, so a chain
 inverts when it passes an odd number of them. The chains, from
 build/gavotte/scan_chains.txt (``make top``, placement stage), are listed
 below.
@@ -229,9 +235,9 @@ below.
 =================================== ====== ============= =========
 Chains                              Flops  Lockup latch  Inverting
 =================================== ====== ============= =========
-0, 2, 5, 10, 13                     5,378  none          no
-8                                   5,378  one           no
-1, 3, 4, 6, 7, 9, 11, 12, 14, 15    5,379  none          yes
+2, 5, 10, 13, 15                    5,334  none          no
+7                                   5,334  one           no
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14     5,333  none          yes
 =================================== ====== ============= =========
 
 The chains are shifted with scan_en held at 1 and both clock ports at 10 ns
@@ -266,11 +272,11 @@ block exponent) are in the Gavotte-MUD interface specification, section 4.
 9 Sign-off state
 ================
 
-The views are those of release 1.0 (run r10). The tile, closed and
-recovered, has SIGNOFF PASS, and the recovered tile passes the release
-bars. Both tops pass every check of the sign-off command but two, which
-stay open: the mutation score of the top's draw (25 of 30 caught, against
-26) and the die-area goal of the outline (124,120 um2 against 123,500).
-Neither changes a view. The top's starting utilization (48.3% against 56%)
-is open for the same reason as its die area. Flat timing of the recovered
-pair leaves 2.0 ps of setup at SS, inside tile 15.
+The views are those of release 1.1 (run r12, commit a232577). The tile,
+closed and recovered, has SIGNOFF PASS, and the recovered tile passes the
+release bars. Both tops pass every check of the sign-off command but one,
+which stays open: the mutation score of the top's draw (25 of 30 caught,
+against 26). It changes no view. The top's starting utilization (50.9%
+against 56%) is open because the spine cannot come lower than 15.36 um.
+Flat timing of the recovered pair, in OpenSTA with the top's port paths set
+aside, leaves 22.4 ps of setup at SS and 8.1 ps of hold at FF.
