@@ -774,13 +774,13 @@ drop_saturation         DROP_COUNT stopping at 65,535
 -------------------------
 
 The sign-off command's coverage and mutation checks were run in the whole
-sign-off run of each level, last in run r10. The tile's run tests its
+sign-off run of each level, last in run r12. The tile's run tests its
 sixteen instances through the top-level bench and draws its mutants from
 the tile's modules only. The figures, which repeat those of runs r05 (tile)
 and r08 (top), are listed below.
 
 ================================ ========== ========== ==========
-Figure                           Tile r10   Top r10    Bar
+Figure                           Tile r12   Top r12    Bar
 ================================ ========== ========== ==========
 Lines covered                    99.3%      96.1%      90%
 Branches covered                 96.3%      91.9%      90%
@@ -790,15 +790,20 @@ Mutants caught, control logic    19 of 20   17 of 20   14
 
 The changed RTL of section 5 drew new mutants, and the top's draw misses its
 bar by one. The bench now catches a bus response that
-rises during a bus reset. Of the five survivors of the top's draw, four
+rises during a bus reset. Of the five survivors of the top's draw, three
 (a look-ahead word bit that is never read, a delay-line stage that tile 11
-never reads, the bundle cycle counter running while idle, and the root's
-exponent valid without reset) and the control draw's register read data
-captured every cycle were proved equivalent at the block's ports by formal
-runs listed in tests/formal/README.rst. For the weight reset stage stuck
-high, a formal run proves that every weight SRAM write outside a core
-reset is equal, and the comparison at the ports had no answer. The extra H
-reads in the Gram preamble are analysed only, without a proof. The tile's survivors (an inverted clock at one clock gate, one bit of
+never reads, and the root's exponent valid without reset) and the control
+draw's register read data captured every cycle were proved equivalent at the
+block's ports by formal runs listed in tests/formal/README.rst. The control
+draw's bundle cycle counter running while idle is not proved: its harness
+assumes that the count stays below 61,440, and the run that asserts this
+bound on the original had no answer after 40 minutes. For the weight reset
+stage stuck high, a formal run proves that every weight SRAM write outside
+a core reset is equal, and the comparison at the ports had no answer. The
+extra H reads in the Gram preamble are analysed only, without a proof. The
+sign-off's own proof, run with four times its usual patience (run r11),
+decided none of them.
+The tile's survivors (an inverted clock at one clock gate, one bit of
 a low accumulator half on the pivot path, a lost reset of a late-slot valid,
 the diagonal flag of entry 0 and a tile's exponent delay without reset) are
 invisible at the top's ports. Their formal proof did not finish, and the
