@@ -8,75 +8,98 @@ for the 16 x 64 MMSE weights. Channel estimates arrive and weights leave on
 is hardened on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as sixteen identical
 tiles (`gavotte_tile`) and a top level (`gavotte`) with four SRAMs.
 
-![Routed recovered top level (release 1.0, run r10): sixteen tiles in two rows around the spine, SRAMs upright in the widened ends](doc/gavotte_layout.png)
+![Routed recovered top level (release 1.1, run r12): sixteen tiles in two rows around the spine, SRAMs upright in the end columns](doc/gavotte_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the leakage-recovered pair of levels, built from an empty
-build folder by `make signoff` and judged by the installed `signoff`
-command in run r10 (runs/r10-release.rst). Its figures come from commit
-5346bee. The RTL changed after its freeze at 94d0ee1 in commits 4d6c3eb
-(spine halves) and 3b62f77 (internal checks).
+Release 1.1 is the leakage-recovered pair of levels with the top's outline
+and own cells recovered (run r11), built from an empty build folder by
+`make signoff` and judged by the installed `signoff` command in run r12
+(runs/r12-release.rst). Its figures come from commit a232577. The RTL, the
+testbench and the tile's layout are those of release 1.0.
 
-| Configuration | Verdict (run r10) |
+| Configuration | Verdict (run r12) |
 |---|---|
 | gavotte_tile (closed) | SIGNOFF PASS, 27 checks |
 | gavotte_tile_recovered | SIGNOFF PASS, 28 checks; with the release bars SIGNOFF PASS, 29 checks |
-| gavotte (closed) | SIGNOFF OPEN: 27 checks pass, mutants and goals (die area) open |
-| gavotte_recovered | SIGNOFF OPEN: 28 checks pass, mutants and goals (die area) open; with the release bars SIGNOFF FAIL on the same two open items (29 checks pass) |
+| gavotte (closed) | SIGNOFF OPEN: 28 checks pass, mutants open |
+| gavotte_recovered | SIGNOFF OPEN: 29 checks pass, mutants open; with the release bars SIGNOFF FAIL on the same open item (30 checks pass) |
 
 Only SIGNOFF PASS counts as signed off: the tile is signed off at both
-stages, and the top is not.
+stages, and the top is not, on one item.
 
-**Closed:** the tile at both stages, with the Vt mix met at both levels;
-at the top, setup, hold, IR drop, DRC, LVS, equivalence, gate-level
-simulation, coverage, power, the frozen-layout check of the recovery and
-the hand-off views; flat timing in both modes at SS and FF; scan shift
-through every chain; the four-state check.
+**Closed:** the tile at both stages; at the top, setup, hold, IR drop, DRC,
+LVS, equivalence, gate-level simulation, coverage, power, the frozen-layout
+check of the recovery, the hand-off views and now the outline's die-area
+goal (123,012 um2 against 123,500); flat timing in both modes at SS and FF;
+scan shift through every chain; the four-state check; the Vt mix.
 
 **Open** (signoff/pending, each with the attempts behind it):
 
 | Item | Figure | Cause |
 |---|---|---|
-| Top mutation score | 25 of 30 (83.3%) against 85% | five survivors, none of which is believed to change a port; three are proved equivalent at the ports by formal runs (tests/formal), the weight reset stage stuck high only in part, and the extra H reads of the Gram preamble are analysed only |
-| Top die area (outline goal) | 124,120 um2 against 123,500 | the 15.36 um spine is the lowest that routed (r04, r06: spines of 12.48 to 20.16 um, a centre region and a lower density) |
-| Top starting utilization | 48.3% against 56% | the same spine height |
+| Top mutation score | 25 of 30 (83.3%) against 85% | five survivors and three in the control draw, none seen to change a port; four are proved equivalent at the ports by formal runs (tests/formal), the weight reset stage stuck high only in part, the idle cycle counter rests on an unproved bound, and the extra H reads of the Gram preamble are analysed only. The sign-off proof at four times the patience decided none more (r11). |
+| Top starting utilization | 50.9% against 56% | the 15.36 um spine is the lowest that routed (r04, r06, r11: 12.48 to 20.16 um, regions for the sequencer and its inverse square root) |
 
-Weaknesses: flat timing of the recovered pair leaves 2.0 ps of setup inside
-tile 15 and the closed pair 1.1 ps of hold at FF; the top's routing stage
-keeps 5,226 slew and load buffers that the layout tool adds on nets into or
-over the tiles (tools/README.rst); the sign-off DRC check samples 255 of
-the top's 1,275 windows.
+Weaknesses: the spine at 15.36 um is near its routing limit, since a
+0.74 um wider east end made global routing fail (r11); the tile's recovery
+keeps 20 ps of setup margin for a flat-timing gap that turned out to be the
+timer's (r11); flat timing leaves the top's port paths to the top's own
+sign-off, because on the flat netlist the project's SDC counts their budgets
+from a register inside a tile, where input hold then reads -5.5 ps at SS and
+-12.4 ps in the shift mode (r12); the SRAM timing rests on the kit's typical
+view and is an estimate; the sign-off DRC check samples 255 of the top's
+1,275 windows; the merged top GDS carries a time stamp and is not
+byte-repeatable.
+
+### Release 1.0 against release 1.1
+
+The top's figures of the two releases are listed below (runs r10 and r12;
+power at TT on the testbench's workload with the sixteen tiles, leakage of
+the top's own cells at TT from runs/vt_recovery.rst).
+
+| Figure | Release 1.0 (r10) | Release 1.1 (r12) |
+|---|---|---|
+| Die | 508.52 x 244.08 um, 124,120 um2 | 503.98 x 244.08 um, 123,012 um2 |
+| Starting utilization | 48.3% | 50.9% |
+| Top's own cells after routing | 29,676 | 21,224 |
+| Hold buffers / slew and load buffers | 6,169 / 5,289 | 2,937 / 92 |
+| Own cells' leakage, closed / recovered | 22.6 / 5.0 uW | 15.3 / 3.3 uW |
+| Power, recovered top with tiles | 156.6 mW | 156.5 mW |
+| Setup, closed / recovered (sign-off) | +47.1 / +31.7 ps | +45.1 / +33.4 ps |
+| Hold (sign-off, worst of SS and FF) | +10.6 ps | +11.2 ps |
+| Static IR drop, worst rail | 1.02% | 0.85% |
+| Flat timing, recovered pair, setup / hold | +2.0 / +8.1 ps (router's timer) | +22.4 / +8.1 ps (OpenSTA) |
 
 ## Targets and results
 
 The table below gives each target of the requirements against the measured
-figure of release 1.0 (run r10, commit 5346bee) unless another run is named.
+figure of release 1.1 (run r12, commit a232577) unless another run is named.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +31.1 ps (recovered +22.4), top +47.1 ps (recovered +31.7); flat +9.6 ps (recovered +2.0) | r10 | met |
-| Hold, SS and FF, both modes | slack >= 0 | tile +8.1 ps, top +10.6 ps, both stages; flat +1.1 ps at FF (recovered +8.1) | r10 | met |
-| Column step | <= 24 cycles | 20 cycles | bench workload, r10 | met |
-| Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload, r10 | met |
-| Starting utilization, tile | 62% | 61.6% | r03, r10 | met |
-| Starting utilization, top | 56% | 48.3% (15.36 um spine, the lowest that routed) | r06, r10 | open |
-| Die area, top (outline goal) | <= 123,500 um2 | 124,120 um2 | r10 | open |
-| Die area, tile (outline goal) | <= 6,350 um2 | 6,333 um2 | r10 | met |
-| SLVT share | <= 25% of cells | tile 2.9%, top 0.3% after recovery | r10 | met |
-| RVT share after leakage recovery | >= 30% of cells | tile 75.5%, top 98.1% | r10 | met |
-| TT leakage of the cells, recovery | | tile -57.4%, top -77.8% (SRAMs unchanged) | vt_recovery | |
-| Static IR drop | tile 1%, top 2% | tile 0.25%, top 1.02% worst rail | r10 | met |
-| Size | about 450,000 cells | 413,463 at synthesis (16 x 24,893 + 15,175) | r10 | met |
-| Flat timing across both levels | slack >= 0 | closed: func SS +9.6 / +22.6 ps, func FF +225.6 / +1.1 ps; recovered: func SS +2.0 / +22.3 ps, func FF +242.4 / +8.1 ps; shift over +4,200 ps setup | r10 | met |
-| Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%), 17 of 20; tile 27 of 30, 19 of 20 | r10 | open |
-| Sign-off | SIGNOFF PASS at every level | tile PASS at both stages; top OPEN on mutants and die area | r10 | open |
+| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +31.1 ps (recovered +22.4), top +45.1 ps (recovered +33.4); flat +31.1 ps (recovered +22.4) | r12 | met |
+| Hold, SS and FF, both modes | slack >= 0 | tile +8.1 ps, top +11.2 ps, both stages; flat +8.1 ps at FF, both pairs | r12 | met |
+| Column step | <= 24 cycles | 20 cycles | bench workload, r12 | met |
+| Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload, r12 | met |
+| Starting utilization, tile | 62% | 61.6% | r03, r12 | met |
+| Starting utilization, top | 56% | 50.9% (15.36 um spine, the lowest that routed) | r06, r11 | open |
+| Die area, top (outline goal) | <= 123,500 um2 | 123,012 um2 | r12 | met |
+| Die area, tile (outline goal) | <= 6,350 um2 | 6,333 um2 | r12 | met |
+| SLVT share | <= 25% of cells | tile 2.9%, top 0.2% after recovery | r12 | met |
+| RVT share after leakage recovery | >= 30% of cells | tile 75.5%, top 97.9% | r12 | met |
+| TT leakage of the cells, recovery | | tile -57.4%, top -78.1% (SRAMs unchanged) | vt_recovery | |
+| Static IR drop | tile 1%, top 2% | tile 0.25%, top 0.85% worst rail | r12 | met |
+| Size | about 450,000 cells | 413,463 at synthesis (16 x 24,893 + 15,175) | r12 | met |
+| Flat timing across both levels | slack >= 0 | closed: func SS +31.1 / +21.1 ps, func FF +423.2 / +8.1 ps; recovered: func SS +22.4 / +21.2 ps, func FF +405.2 / +8.1 ps; shift over +4,200 ps setup, +8.1 ps hold; in OpenSTA, with the top's port paths left to its own sign-off | r12 | met |
+| Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%), 17 of 20; tile 27 of 30, 19 of 20 | r12 | open |
+| Sign-off | SIGNOFF PASS at every level | tile PASS at both stages; top OPEN on mutants | r12 | open |
 
 CI (.ci/run, which calls `make ci`, with an empty HOME and an empty build
-folder) passed all 14 steps in 1,569 s on commit 7fbf732, the release
-commit. The top's bench, coverage and mutation checks take 1,084 s of it,
-side by side with the tile's, so CI runs about six minutes over the 20
-minutes aimed at; nothing is left out.
+folder) passed all 14 steps in 1,157 s on commit 26e23b4, which adds only
+the sign-off record and a report script to the release commit a232577. The
+top's bench, coverage and mutation checks take 917 s of it, side by side with the tile's; nothing is left out,
+and the run is within the 20 minutes aimed at.
 
 ## Repository
 
