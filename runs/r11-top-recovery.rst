@@ -96,7 +96,8 @@ the narrower end columns alone.
 4 Results
 =========
 
-The following table lists the figures of release 1.0 and of this layout.
+The following table lists the figures of release 1.0 (whose routed top is
+that of run r08) and of this layout.
 The own cells are counted by the names that each repair gives them
 (scripts/cell_kinds.tcl).
 
@@ -156,8 +157,13 @@ at FF.
 =========
 
 The sign-off's mutation check was run alone on the top with patience 16 in
-place of 4 (928 s). It decided no further survivor, so the setting stays at
-4. Survivors 2, 9, 21, 23 and 25 and the control draw's 92, 101 and 111
+place of 4, with six threads on a machine that was otherwise running two
+layouts. It took 928 s and decided no further survivor, so the setting
+stays at 4. At patience 4 the top's lock, design, bench, coverage and
+mutation checks together took 917 s in CI (run r12's CI on 26e23b4), and
+the mutation check alone 1,875 s in the whole sign-off run of r12, where
+the two tops ran side by side; the cost of the higher patience was
+therefore not measured under equal load. Survivors 2, 9, 21, 23 and 25 and the control draw's 92, 101 and 111
 remain as in run r10.
 
 7 Not checked
