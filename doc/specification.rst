@@ -615,6 +615,91 @@ constraints' limits, and setup and hold are repaired after it as before. The sig
 the routed and extracted layout. The setting, which is the router's own,
 stands with the tool settings (tools/README.rst).
 
+6.6 Spare cells
+---------------
+
+Both levels carry spare cells in their base layers, so that a functional fix
+after tape-out costs metal masks only. The spares are grouped in clusters.
+A cluster is sized for a change of the register interface, a counter or a
+state machine, and its cells are listed in the table below. ASAP7 has no
+two-input multiplexer, so an AO22 with one of the inverters serves as one.
+
+============== ===== ==========================================
+Cell (RVT)     Count Use
+============== ===== ==========================================
+SDFHx1         2     register bits, the design's own scan flop
+INVx2          2     inversions, multiplexer select
+BUFx2          1     a buffer on a longer new wire
+NAND2x1        2     gates
+NOR2x1         2     gates, synchronous reset
+AND2x2         1     gates, synchronous reset
+OR2x2          1     gates
+XOR2x1         1     counter bit, parity
+AO22x1         2     two-input multiplexers
+AOI22x1        1     complex gate
+OAI21x1        1     complex gate
+AO21x1         1     complex gate
+TIELOx1        4     ties, at most 12 inputs each
+============== ===== ==========================================
+
+A cluster takes 2.41 um2 (8.9 um of row in two rows). The number of clusters
+is 1% of the level's standard-cell area at placement, before repair,
+rounded up. Two thirds of them stand on a regular grid over the band of rows
+that spans the core, which is the whole tile and the top's spine. The grid
+has the band's proportions. The other third stands among the logic that a
+change most likely touches, at the medians of equal groups of its cells
+taken along the band. In the tile that logic is the command, step and
+rounding-sequence registers, and in the top it is the register interface,
+the stream logic and the sequencer. The table below gives the figures of the
+layout.
+
+============ ================ ======== ===== ===== ========== ==========
+Level        Cell area        Clusters Grid  Focus Spare area Grid pitch
+============ ================ ======== ===== ===== ========== ==========
+gavotte_tile 4,263 um2        18       4 x 3 6     43.3 um2   18 x 28 um
+gavotte      2,773 um2        12       8 x 1 4     28.9 um2   63 um
+============ ================ ======== ===== ===== ========== ==========
+
+Every spare input is tied low, and every output is open. The flops' clock,
+data, scan input and scan enable are tied as well, so the spares switch
+nothing, load no clock tree and take no part in scan. The spares are RVT,
+the design's base flavour, because a fix in metal has no timing target of
+its own and RVT leaks least. The leakage recovery therefore leaves them as
+they are. The clusters are placed after global placement and scan stitching
+and fixed before repair and legalization, so the other cells move around
+them. The spares and their tie nets are protected from repair and buffer
+removal. Their instance names begin with spare\_ and their tie cells and
+nets with spare_tie\_, which a frozen check can name.
+
+A spare flop brought into use after tape-out takes its clock from the
+nearest leaf net of the clock tree, by a metal change. It is then clocked
+like its neighbours on that leaf, and its hold at FF is judged by the
+sign-off of the changed layout. Its reset is synchronous, like every
+register's, through a NOR2 or AND2 of its cluster on its data input. It
+stays out of scan, with its scan input and enable tied, so the chains and
+their shift tests do not change. The change's record lists such a flop as
+untested by scan.
+
+6.7 Metal-only changes
+----------------------
+
+A functional fix after tape-out is made on the released routed database of
+the level, never by a new run of the flow. Its RTL change stands as a patch,
+which is applied to a copy of the RTL and synthesized again for the
+equivalence checks. The netlist change is written as a short list of edits.
+Each edit takes a free spare of the named kind, the one nearest the pins
+that it will join, or moves an existing pin to another net. The stage
+refuses a change that needs a new cell, or that moves or resizes one.
+
+The stage makes the new connections on the spares, routes the changed nets
+globally in incremental mode, removes the old wires of every net whose pins
+changed, and routes them in detail. Fillers and every cell stay where they
+are. The changed layout is extracted and timed at both corners, and is
+judged by its own sign-off configuration with the level's limits. Its
+frozen check keeps the base layers of the released database, so only metal
+and vias may differ. Equivalence proves the changed netlist equal to the
+synthesized netlist of the changed RTL and to the changed RTL itself.
+
 7 Clocks, resets and modes
 ==========================
 
