@@ -72,7 +72,7 @@ $(eval $(call hashed,$(TILE)/floorplan.hash,$(TILE)/synth.v $(TILE_SDC) flow/lib
 $(TILE)/floorplan.odb: $(TILE)/floorplan.hash
 	$(call timed,$(TILE),floorplan,$(TILE_ENV) $(call layout,flow/gavotte_tile/floorplan.tcl))
 
-$(eval $(call hashed,$(TILE)/place.hash,$(TILE)/floorplan.odb flow/gavotte_tile/place.tcl flow/scan_stitch.tcl,$(TILE_DENSITY)))
+$(eval $(call hashed,$(TILE)/place.hash,$(TILE)/floorplan.odb flow/gavotte_tile/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,$(TILE_DENSITY)))
 $(TILE)/placed.odb: $(TILE)/place.hash
 	$(call timed,$(TILE),place,$(TILE_ENV) $(call layout,flow/gavotte_tile/place.tcl))
 
@@ -115,15 +115,15 @@ $(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.tx
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call timed,$(TOP),floorplan,$(TOP_ENV) $(call layout,flow/gavotte/floorplan.tcl))
 
-$(eval $(call hashed,$(TOP)/place.hash,$(TOP)/floorplan.odb $(TILE)/scan_chains.txt flow/gavotte/place.tcl flow/scan_stitch.tcl,$(TOP_DENSITY)))
+$(eval $(call hashed,$(TOP)/place.hash,$(TOP)/floorplan.odb $(TILE)/scan_chains.txt flow/gavotte/place.tcl flow/gavotte/bcast_chains.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,$(TOP_DENSITY)))
 $(TOP)/placed.odb: $(TOP)/place.hash
 	$(call timed,$(TOP),place,$(TOP_ENV) $(call layout,flow/gavotte/place.tcl))
 
-$(eval $(call hashed,$(TOP)/clock.hash,$(TOP)/placed.odb flow/gavotte/clock.tcl))
+$(eval $(call hashed,$(TOP)/clock.hash,$(TOP)/placed.odb flow/gavotte/clock.tcl $(wildcard tools/hooks/gavotte_*.tcl)))
 $(TOP)/clock.odb: $(TOP)/clock.hash
 	$(call timed,$(TOP),clock,$(TOP_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte/clock.tcl))
 
-$(eval $(call hashed,$(TOP)/route.hash,$(TOP)/clock.odb flow/gavotte/route.tcl))
+$(eval $(call hashed,$(TOP)/route.hash,$(TOP)/clock.odb flow/gavotte/route.tcl $(wildcard tools/hooks/gavotte_*.tcl)))
 $(TOP)/final.odb: $(TOP)/route.hash
 	$(call timed,$(TOP),route,$(TOP_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte/route.tcl))
 
@@ -162,7 +162,7 @@ check-floorplan: $(TILE)/placed.odb $(TOP)/placed.odb
 	$(TOP_ENV) CHECK_STAGE=placed $(call layout_check,scripts/check_floorplan.tcl)
 
 # Each check must fail on its own bad case under tests/cases.
-test-checks: $(TILE)/floorplan.odb $(TOP)/floorplan.odb
+test-checks: $(TILE)/floorplan.odb $(TOP)/floorplan.odb $(TILE)/placed.odb
 	PNR_TOOL=$(PNR_TOOL) bash tests/cases/run_floorplan_cases.sh $(BUILD_ROOT)
 
 # The tile through placement, held to its checks, then its placed DEF.

@@ -59,6 +59,31 @@ foreach inst [$block getInsts] {
 set tiles [lsearch -all -inline -regexp [lmap inst $macros { list [[$inst getMaster] getName] $inst }] {^gavotte_tile }]
 set tiles [lmap pair $tiles { lindex $pair 1 }]
 
+# The die less the tile bands and the blocked end columns
+proc spine_area {} {
+  global block die tiles spine_low spine_high
+  set bands 0.0
+  set spine_low 0
+  set spine_high [um [$die yMax]]
+  foreach orientation {R0 MX} {
+    set members [lmap inst $tiles { expr {[$inst getOrient] eq $orientation ? $inst : [continue]} }]
+    if {![llength $members]} continue
+    set boxes [lmap inst $members { $inst getBBox }]
+    set low  [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set bands [expr {$bands + [um [expr {$high - $low}]] * [um [[lindex $boxes 0] dy]]}]
+    if {$orientation eq "MX"} { set spine_low [um [[lindex $boxes 0] yMax]] } else { set spine_high [um [[lindex $boxes 0] yMin]] }
+  }
+  # The end columns above and below their SRAMs are blocked and count out of the spine.
+  set blocked 0.0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set blocked [expr {$blocked + [um [$box dx]] * [um [$box dy]]}]
+  }
+  set spine [expr {[um [$die dx]] * [um [$die dy]] - $bands - $blocked}]
+  return $spine
+}
+
 # ---------------------------------------------------------------- utilization
 if {$stage eq "floorplan"} {
   if {$is_tile} {
@@ -70,25 +95,7 @@ if {$stage eq "floorplan"} {
     foreach inst $macros {
       if {[[$inst getMaster] getName] eq "fakeram_256x128"} { set sram_area [expr {$sram_area + [area [$inst getMaster]]}] }
     }
-    set bands 0.0
-    set spine_low 0
-    set spine_high [um [$die yMax]]
-    foreach orientation {R0 MX} {
-      set members [lmap inst $tiles { expr {[$inst getOrient] eq $orientation ? $inst : [continue]} }]
-      if {![llength $members]} continue
-      set boxes [lmap inst $members { $inst getBBox }]
-      set low  [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-      set high [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-      set bands [expr {$bands + [um [expr {$high - $low}]] * [um [[lindex $boxes 0] dy]]}]
-      if {$orientation eq "MX"} { set spine_low [um [[lindex $boxes 0] yMax]] } else { set spine_high [um [[lindex $boxes 0] yMin]] }
-    }
-    # The end columns above and below their SRAMs are blocked and count out of the spine.
-    set blocked 0.0
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      set blocked [expr {$blocked + [um [$box dx]] * [um [$box dy]]}]
-    }
-    set spine [expr {[um [$die dx]] * [um [$die dy]] - $bands - $blocked}]
+    set spine [spine_area]
     set used [expr {100 * ($cells_area + $sram_area) / $spine}]
 
     # Spine wires at the busiest cut, as the floorplan counts them, on at most
@@ -107,6 +114,32 @@ if {$stage eq "floorplan"} {
     verdict spine_tracks [expr {$track_use <= 48.0}] [format "spine %.2f um with %d wires on %.1f%% of the M2, M4 and M6 tracks, at most 48%%%s" \
       $spine_height $wires $track_use [expr {$at_bound ? ", at the lowest height that the limit allows" : ""}]]
   }
+}
+
+# ---------------------------------------------------------------- spare cells
+# The plan asks for about 1% of the cell area in spare clusters, every input
+# on a tie. The top's utilization is quoted with and without them.
+if {$stage eq "placed"} {
+  set spare_area 0.0
+  set spares 0
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match spare_tie_* [$inst getName]]} continue
+    incr spares
+    set spare_area [expr {$spare_area + [area [$inst getMaster]]}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      set tied [expr {$net ne "NULL" && [llength [lsearch -all -inline -glob [lmap term [$net getITerms] { [[$term getInst] getMaster] getName }] TIELO*]] == 1}]
+      if {!$tied} { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
+    }
+  }
+  set others [expr {$cells_area - $spare_area}]
+  set share [expr {$others > 0 ? 100.0 * $spare_area / $others : 0}]
+  set detail [format "%d spare cells, %.1f um2, %.2f%% of the other cells" $spares $spare_area $share]
+  if {!$is_tile} { append detail [format ", %.2f points of the spine's utilization" [expr {100 * $spare_area / [spine_area]}]] }
+  if {[llength $loose]} { append detail ", untied: [lrange $loose 0 3]" }
+  verdict spare_cells [expr {$share >= 0.8 && $share <= 1.5 && ![llength $loose]}] $detail
 }
 
 # ---------------------------------------------------------------- macros
@@ -258,7 +291,8 @@ set flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match DFFHQN* $name]} { lappend plain [$inst getName] }
-  if {[string match SDFH* $name] || [string match ICG* $name]} {
+  # Spare flops stay out of the chains until a change brings them into use.
+  if {([string match SDFH* $name] || [string match ICG* $name]) && ![string match spare_* [$inst getName]]} {
     incr flops
     set net [[$inst findITerm SE] getNet]
     if {$net eq "NULL" || ![driven_by_scan_en $net]} { lappend loose [$inst getName] }

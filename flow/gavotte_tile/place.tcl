@@ -17,6 +17,12 @@ source [file dirname [info script]]/../scan_stitch.tcl
 
 # ---------------------------------------------------------------- ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------- spare cells
+# Placed and fixed ahead of repair, so that a later fix can be made in metal.
+# A third of the clusters stands among the tile's command, step and rounding-sequence registers.
+set spare_focus {^\\?(command|step|op_kind|op_index|op_valid|op_tag|round_active|round_slot|odd_slot|west_valid|east_valid)\M}
+source [file dirname [info script]]/../spare_cells.tcl
 save_stage global
 
 # ---------------------------------------------------------------- repair

@@ -2,7 +2,8 @@
 # ============================================================================
 # run_floorplan_cases.sh : each floorplan check must fail on its bad case
 # ============================================================================
-# Usage: run_floorplan_cases.sh BUILD_ROOT. Needs the floorplan of both levels.
+# Usage: run_floorplan_cases.sh BUILD_ROOT. Needs the floorplan of both levels,
+# and the placed database for a case whose header names that stage.
 
 root=${1:-build}
 here=$(dirname "$0")
@@ -15,7 +16,8 @@ for case in "$here"/tile_*.tcl "$here"/top_*.tcl; do
     tile_*) level=gavotte_tile ;;
     *)      level=gavotte ;;
   esac
-  output=$(CHECK_STAGE=floorplan CHECK_CASE="$case" BUILD="$root/$level" LEVEL=$level THREADS=4 \
+  stage=$(sed -n 's/^# stage: //p' "$case")
+  output=$(CHECK_STAGE=${stage:-floorplan} CHECK_CASE="$case" BUILD="$root/$level" LEVEL=$level THREADS=4 \
            "${PNR_TOOL:?run it through make test-checks}" -exit scripts/check_floorplan.tcl 2>&1)
   status=$?
   if [ $status -eq 1 ] && grep -q "^FAIL *$check " <<< "$output"; then
