@@ -202,12 +202,18 @@ foreach row $sram_clock_plan {
 }
 close $channel
 
-# Hold is repaired at both corners with 5 ps in hand.
+# Hold is repaired at both corners with 5 ps in hand. The delay cells,
+# which the *xp* pattern bars elsewhere, serve here: one replaces four or
+# five BUFx2 on an input port's path.
 repair_timing -setup -setup_margin 5
 limit_slvt 0.20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_vt_swap
-repair_timing -hold -hold_margin 5
+set hold_repair_flags {}
+run_hook gavotte_hold_repair
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 {*}$hold_repair_flags
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 improve_placement
 check_placement -verbose

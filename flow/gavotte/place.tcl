@@ -26,13 +26,15 @@ foreach inst $centre_insts {
   set centre_area [expr {$centre_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# The region holds its registers at half of its rows' area.
+# The region holds its registers at 40% of its rows' area. At half, the
+# wires that enter it crowded its west edge beyond the spine's tracks once
+# the tiles carried spare cells (run r13).
 set die [$block getDieArea]
 set tile_rows [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "gavotte_tile" ? [$inst getBBox] : [continue]} }]
 set spine_low  [tcl::mathfunc::max {*}[lmap box $tile_rows { expr {[$box yMax] < [$die dy] / 2 ? [$box yMax] : [continue]} }]]
 set spine_high [tcl::mathfunc::min {*}[lmap box $tile_rows { expr {[$box yMin] > [$die dy] / 2 ? [$box yMin] : [continue]} }]]
 set spine_um   [ord::dbu_to_microns [expr {$spine_high - $spine_low}]]
-set centre_width [expr {ceil($centre_area / 0.5 / $spine_um)}]
+set centre_width [expr {ceil($centre_area / 0.4 / $spine_um)}]
 set centre_x [expr {[$die xMin] + [$die dx] / 2}]
 set half_width [ord::microns_to_dbu [expr {$centre_width / 2}]]
 set region [odb::dbRegion_create $block spine_centre]
@@ -49,12 +51,21 @@ source [file dirname [info script]]/../scan_stitch.tcl
 
 # ---------------------------------------------------------------- ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------- spare cells
+# Placed and fixed ahead of repair, so that a later fix can be made in metal.
+# A third of the clusters stands among the register interface, the stream logic and the sequencer.
+set spare_focus {^\\?(u_regs|u_axil_if|u_stream_in|u_stream_out|u_sequencer)\M}
+source [file dirname [info script]]/../spare_cells.tcl
 save_stage global
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
 limit_slvt 0.20
+
+# ---------------------------------------------------------------- broadcast chains
+source [file dirname [info script]]/bcast_chains.tcl
 
 # ---------------------------------------------------------------- legal placement
 detailed_placement

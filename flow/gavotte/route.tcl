@@ -23,7 +23,11 @@ report_stage global_route
 repair_design
 repair_timing -setup -setup_margin 25
 limit_slvt 0.20
-repair_timing -hold -hold_margin 5
+set hold_repair_flags {}
+run_hook gavotte_hold_repair
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 {*}$hold_repair_flags
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
