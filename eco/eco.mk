@@ -15,11 +15,14 @@ RECOVER_TILE      ?= $(BUILD_ROOT)/gavotte_tile_recovered
 RECOVER_TOP       ?= $(BUILD_ROOT)/gavotte_recovered
 
 # ---------------------------------------------------------------- settings
-# Setup margins in ps at SS, as the recovery times it. The tile keeps 20
-# because flat timing read its worst path 15 ps below its own run (r05). The
-# top keeps 30 because its closed layout timed 10 ps better in the recovery's
-# session than at sign-off.
-TILE_SETUP_MARGIN ?= 20
+# Setup margins in ps at SS, as the recovery times it. The tile keeps the
+# 5 ps of the flow's own setup repair. Its earlier 20 ps covered a flat
+# reading 15 to 20 ps below its own run, which was the router's timer (r11);
+# flat timing in OpenSTA reads each tile's own slack, and the recovered tile
+# of release 1.1 timed 2.4 ps above its margin at sign-off. The top keeps 30
+# because its closed layout timed 10 ps better in the recovery's session
+# than at sign-off.
+TILE_SETUP_MARGIN ?= 5
 TOP_SETUP_MARGIN  ?= 30
 HOLD_MARGIN       ?= 8
 
