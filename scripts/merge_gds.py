@@ -45,5 +45,9 @@ for name in still_empty:
     if name in placeholders and not name.startswith("fakeram"):
         sys.exit(f"merge_gds: {name} has no layout after the merge")
 
-layout.write(output)
+# The stream carries no time stamps, so that a rebuild gives the same bytes.
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"merge_gds: wrote {output} with {layout.cells()} cells")
