@@ -168,7 +168,7 @@ proc try_cluster {pair halves x} {
   # Every signal input of the cluster on a tie, at most spare_tie_pins a tie
   set nets {}
   foreach tie $ties {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block [$tie getName]_low]
     [$tie findITerm L] connect $net
     lappend nets $net
   }

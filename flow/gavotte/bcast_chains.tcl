@@ -91,7 +91,7 @@ foreach net $roots {
       $inverter setLocation $driver_x $driver_y
       $inverter setPlacementStatus PLACED
       [$inverter findITerm A] connect $net
-      set inverted [odb::dbNet_create $block bcast_chain_${name}_inv]
+      set inverted [odb::dbNet_create $block bcast_chain_${name}_inv_out]
       [$inverter findITerm Y] connect $inverted
       lappend nets $inverted
       incr added
@@ -118,7 +118,7 @@ foreach net $roots {
     $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
-    set output [odb::dbNet_create $block bcast_chain_${name}_$index]
+    set output [odb::dbNet_create $block bcast_chain_${name}_${index}_out]
     [$buffer findITerm Y] connect $output
     foreach iterm $pins { $iterm connect $output }
     set previous $output
