@@ -644,7 +644,7 @@ TIELOx1        4     ties, at most 12 inputs each
 
 A cluster takes 2.41 um2 (8.9 um of row in two rows). The number of clusters
 is 1% of the level's standard-cell area at placement, before repair,
-rounded up. Two thirds of them stand on a regular grid over the band of rows
+divided by the cluster's area and rounded up. Two thirds of them stand on a regular grid over the band of rows
 that spans the core, which is the whole tile and the top's spine. The grid
 has the band's proportions. The other third stands among the logic that a
 change most likely touches, at the medians of equal groups of its cells
@@ -653,18 +653,24 @@ rounding-sequence registers, and in the top it is the register interface,
 the stream logic and the sequencer. The table below gives the figures of the
 layout.
 
-============ ================ ======== ===== ===== ========== ==========
-Level        Cell area        Clusters Grid  Focus Spare area Grid pitch
-============ ================ ======== ===== ===== ========== ==========
-gavotte_tile 4,263 um2        18       4 x 3 6     43.3 um2   18 x 28 um
-gavotte      2,773 um2        12       8 x 1 4     28.9 um2   63 um
-============ ================ ======== ===== ===== ========== ==========
+============ ================ ======== ========== ===== ========== ==========
+Level        Cell area        Clusters Grid       Focus Spare area Grid pitch
+============ ================ ======== ========== ===== ========== ==========
+gavotte_tile 4,263 um2        18       3 x 4      6     43.3 um2   18 x 28 um
+gavotte      2,773 um2        12       8 x 1      4     28.9 um2   63 um
+============ ================ ======== ========== ===== ========== ==========
+
+The grid is given as columns by rows. The top's band is the spine's rows,
+which span the die, so its pitch is the die's width over eight. The
+utilization figures of section 6.2 are those of the synthesized netlist and
+leave the spares out. The placed layout's check reports the spares' area
+and the points of utilization that they add.
 
 Every spare input is tied low, and every output is open. The flops' clock,
 data, scan input and scan enable are tied as well, so the spares switch
 nothing, load no clock tree and take no part in scan. The spares are RVT,
-the design's base flavour, because a fix in metal has no timing target of
-its own and RVT leaks least. The leakage recovery therefore leaves them as
+the design's base flavour and the one that leaks least. A fix in metal must
+meet the level's timing limits, but seldom lies on its critical paths. The leakage recovery therefore leaves them as
 they are. The clusters are placed after global placement and scan stitching
 and fixed before repair and legalization, so the other cells move around
 them. The spares and their tie nets are protected from repair and buffer
@@ -672,10 +678,14 @@ removal. Their instance names begin with spare\_ and their tie cells and
 nets with spare_tie\_, which a frozen check can name.
 
 A spare flop brought into use after tape-out takes its clock from the
-nearest leaf net of the clock tree, by a metal change. It is then clocked
-like its neighbours on that leaf, and its hold at FF is judged by the
-sign-off of the changed layout. Its reset is synchronous, like every
-register's, through a NOR2 or AND2 of its cluster on its data input. It
+nearest leaf net of the clock tree of its own domain (core_clk, or axil_clk
+beside the register interface), behind the same clock gate as the logic it
+joins or behind none, by a metal change. It is then clocked like its
+neighbours on that leaf, and its hold at FF in both modes is judged by the
+sign-off of the changed layout. A hold miss is mended with the cluster's
+buffer or inverter pair, or a longer route, never a new cell. Its reset is
+synchronous, like every register's, from the registered reset of the unit
+that it joins, through a NOR2 or AND2 of its cluster on its data input. It
 stays out of scan, with its scan input and enable tied, so the chains and
 their shift tests do not change. The change's record lists such a flop as
 untested by scan.
@@ -684,21 +694,32 @@ untested by scan.
 ----------------------
 
 A functional fix after tape-out is made on the released routed database of
-the level, never by a new run of the flow. Its RTL change stands as a patch,
+the level, which is the leakage-recovered one that was handed off, never by
+a new run of the flow. The flow is deterministic, so make rebuilds that
+database exactly from the release's commit. Its RTL change stands as a patch,
 which is applied to a copy of the RTL and synthesized again for the
 equivalence checks. The netlist change is written as a short list of edits.
 Each edit takes a free spare of the named kind, the one nearest the pins
-that it will join, or moves an existing pin to another net. The stage
-refuses a change that needs a new cell, or that moves or resizes one.
+that it will join, or moves an existing pin to another net. A spare is free
+while every input is on its tie and its output is open, in the database
+being changed, so that a second fix on top of a first takes other spares.
+The stage refuses a change that needs a new cell, or that moves or resizes
+one.
 
 The stage makes the new connections on the spares, routes the changed nets
 globally in incremental mode, removes the old wires of every net whose pins
 changed, and routes them in detail. Fillers and every cell stay where they
 are. The changed layout is extracted and timed at both corners, and is
 judged by its own sign-off configuration with the level's limits. Its
-frozen check keeps the base layers of the released database, so only metal
-and vias may differ. Equivalence proves the changed netlist equal to the
-synthesized netlist of the changed RTL and to the changed RTL itself.
+frozen check keeps the base layers of the released database (every cell,
+fill included, with its master, place and orientation), so only wires and
+vias may differ. Equivalence proves the changed netlist equal to the
+synthesized netlist of the changed RTL and to the changed RTL itself. A
+used spare keeps its name, and the proof matches its register by function.
+
+The tile has one master, so a tile fix changes all sixteen tiles. The top
+is then timed, checked and signed off again on the changed tile's views and
+GDS, and the hand-off views of both levels are written again.
 
 7 Clocks, resets and modes
 ==========================
