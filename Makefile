@@ -180,6 +180,7 @@ versions:
 # The recovery's folders come first, since the hand-off is made from them.
 include eco/eco.mk
 include flow/handoff.mk
+include eco/trial/trial.mk
 
 # ---------------------------------------------------------------- sign-off
 # Flat timing of both levels from the sign-off outputs, each mode and corner.
