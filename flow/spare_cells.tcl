@@ -32,7 +32,7 @@ foreach {kind count} $spare_mix {
     lappend cluster_masters $master
     set cluster_area [expr {$cluster_area + [master_area $master]}]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr cluster_pins }
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { incr cluster_pins }
     }
   }
 }
@@ -175,7 +175,7 @@ proc try_cluster {pair halves x} {
   set pin 0
   foreach inst $gates {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
       $iterm connect [lindex $nets [expr {$pin / $spare_tie_pins}]]
       incr pin
     }

@@ -128,7 +128,7 @@ if {$stage eq "placed"} {
     incr spares
     set spare_area [expr {$spare_area + [area [$inst getMaster]]}]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
       set net [$iterm getNet]
       set tied [expr {$net ne "NULL" && [llength [lsearch -all -inline -glob [lmap term [$net getITerms] { [[$term getInst] getMaster] getName }] TIELO*]] == 1}]
       if {!$tied} { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
