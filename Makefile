@@ -198,18 +198,23 @@ flat-timing:
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  log=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_$${mode}_$${corner}.log; \
 	  MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) \
+	    FLAT_PORTS=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_ports_$${mode}_$${corner}.txt \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -h "^flat_timing" $$log || { echo "flat_timing: no verdict in $$log"; status=1; }; \
 	done; done; exit $$status
 
-# Flat timing must fail on a setup uncertainty that no path can meet, and on
-# a pair of sign-off folders without parasitics.
+# Flat timing must fail on a setup uncertainty that no path can meet, on a
+# pair of sign-off folders without parasitics, and on a clock without a
+# register to take port budgets from.
 test-flat-timing:
 	$(call expect_failure,flat-uncertainty,MODE=func CORNER=SS TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) \
 	  TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) FLAT_SDC=tests/cases/bad/flat_setup_uncertainty.sdc \
 	  $(FLAT_STA) scripts/flat_timing.tcl,flat_timing: FAIL)
 	$(call expect_failure,flat-no-parasitics,MODE=func CORNER=SS TOP_OUT=tests/cases/bad \
 	  TILE_OUT=tests/cases/bad $(FLAT_STA) scripts/flat_timing.tcl,flat_timing: could not run)
+	$(call expect_failure,flat-no-reference,MODE=func CORNER=SS TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) \
+	  TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) FLAT_SDC=tests/cases/bad/flat_no_reference.sdc \
+	  $(FLAT_STA) scripts/flat_timing.tcl,flat_timing: could not run)
 
 # Every configuration: the tiles first, side by side, then the tops, whose
 # levels check reads the tiles' runs. SIGNOFF_FLAGS adds flags to every run
