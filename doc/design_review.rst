@@ -19,6 +19,10 @@ covers it. The result column names the state at the commit of this file:
 "passed" means that the named bench run or check passes on the RTL or layout
 of that commit.
 
+The spare cells and the metal-only stage (sections 6.6 and 6.7) were
+reviewed in the same way (findings SC-1 to SC-14), and the specification
+was corrected where a finding held. Each was checked in runs r13 to r15.
+
 The end columns, the SRAM clocks and the repair after global routing were
 reviewed later from the requirements and the changed specification alone
 (findings EC-1 to EC-10), and each was then answered in the specification
@@ -380,3 +384,152 @@ both corners, and are estimates.
        as before.
      - Sign-off slack check in both modes at SS and FF, run r12.
      - passed, r12
+   * - SC-1
+     - Nothing in the checks names the spares, and a check for unloaded cells
+       or flops outside a chain would flag every one.
+     - low
+     - Section 6.6 gives the reason for the spares. The project's scan-enable
+       check leaves out spare\_ flops, and the placed-stage check counts the
+       spares and holds each input to a tie (a bad case fails it). The sign-
+       off needs no entry for them.
+     - Floorplan checks and their bad cases, sign-off of all four
+       configurations, run r15.
+     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
+       structure check failed on 36 open spare-flop clock pins (fixed in the
+       flow, sign-off not run again)
+   * - SC-2
+     - Unclocked spare flops and open outputs reach timing, crossings, the
+       four-state simulation and LVS with no stated rule.
+     - medium
+     - No rule is needed if the checks pass with them: the flops' clocks are
+       tied, so they are no sinks and no endpoints, and the four-state
+       simulation judges only the control outputs.
+     - Sign-off slack, constrained, crossings and LVS checks and the
+       project's four-state simulation, run r15.
+     - partly: the tile's slack, constrained-path, crossings and LVS checks
+       passed with spares (r15 attempt, commit a86fd7a); the top not run
+   * - SC-3
+     - The final netlist holds flops that are in neither the RTL nor the
+       synthesized netlist, and CI may never prove a netlist with spares.
+     - medium
+     - The spares are placed before the placed stage that CI's equivalence
+       step reads, so CI proves a netlist with spares.
+     - CI equivalence step on the placed tile with spares (66 s, equivalent);
+       sign-off equiv and rtl, run r15.
+     - passed for the tile: CI equivalence step and sign-off equiv (r15
+       attempt); the top not run
+   * - SC-4
+     - Twelve inputs on a tie against the fanout limit, and the flow's tie
+       repair and buffer removal could split or strip the ties.
+     - low
+     - Spares and tie nets are dont_touch and fixed, so repair leaves them
+       (the router reports that it left the ties). Four ties per cluster
+       serve 43 inputs.
+     - spare_cells.txt (72 ties in the tile, 48 in the top), sign-off
+       electrical check, run r15.
+     - passed for the tile: electrical check (r15 attempt); the top not run
+   * - SC-5
+     - The Vt mix and the leakage report count the spare RVT cells, and
+       nothing holds the recovery to leave the spares alone.
+     - low
+     - The Vt report counts every cell, spares included, and the run record
+       gives the spares apart. The recovery swaps only cells with slack, and
+       a spare has no timing and no higher-Vt twin. Its frozen check keeps
+       the closed database's logic.
+     - Vt report and recovery frozen check, run r15.
+     - partly: Vt report at commit a86fd7a (runs/vt_recovery.rst); the tile's
+       recovery frozen check passed (r15 attempt)
+   * - SC-6
+     - No rule on whether spares count in utilization, and the top's 56%
+       target is missed.
+     - low
+     - Section 6.6 corrected: utilization is that of the synthesized netlist
+       without spares, and the placed check reports the points that the
+       spares add. The top's miss stands in signoff/pending with both
+       figures.
+     - Floorplan check at the placed stage, run r14.
+     - passed, r14 (top 50.9% without, 51.1% with spares, listed)
+   * - SC-7
+     - The grid figures do not read as columns by rows, and the count rule
+       omits the division by the cluster's area.
+     - low
+     - Section 6.6 corrected: grids as columns by rows (tile 3 x 4, top 8 x
+       1), count as 1% of the cell area over the cluster's area.
+     - Cluster positions of the placed databases, run r14.
+     - passed, r14
+   * - SC-8
+     - Clusters against taps, end caps, halos, blockages and fill.
+     - medium
+     - The stage places a cluster only on free sites of rows, outside fixed
+       cells with their halos, blockages and regions, stepping outwards from
+       its point. Fill comes after.
+     - check_placement in the flow, sign-off placement and DRC, run r15.
+     - partly: flow check_placement and the tile's sign-off placement check
+       passed (r15 attempt); DRC not run
+   * - SC-9
+     - Reach of spares in the top, wires of a change across the crowded
+       spine, and antennas of new long wires.
+     - medium
+     - Top spares stand every 63 um along the spine and among the control
+       logic. A change is routed incrementally and judged by the sign-off
+       antenna and routing checks. A change that the spine cannot carry is a
+       limit of the 15.36 um spine (signoff/pending, utilization).
+     - Metal-only trial on the recovered top, run r13.
+     - passed for one inverter 6.9 um from its pins, r13
+   * - SC-10
+     - A spare flop brought into use: clock domain, gating, load on the leaf,
+       hold at FF and reset net.
+     - medium
+     - Section 6.6 corrected: the leaf of its own domain, behind the gate of
+       the logic it joins or none, hold judged in both modes and mended with
+       the cluster's buffers or a longer route, reset from the unit's
+       registered reset.
+     - Not run: no trial brought a spare flop into use.
+     - open
+   * - SC-11
+     - What the stage refuses, what a free spare is, and two changes on one
+       release.
+     - medium
+     - Section 6.7 corrected: a spare is free while its inputs are on its tie
+       and its output is open, in the database being changed. The stage
+       refuses a cell that would be new, moved or resized.
+     - Metal-only trial and its new-cell case, run r13.
+     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
+       structure check failed on 36 open spare-flop clock pins (fixed in the
+       flow, sign-off not run again)1
+   * - SC-12
+     - The base database and what the frozen check keeps are undefined, and
+       routed databases are not committed.
+     - medium
+     - Section 6.7 corrected: the base is the recovered, handed-off database,
+       rebuilt exactly by make from the release commit. The frozen check
+       keeps every cell with its master, place and orientation, fill
+       included.
+     - Routed DEFs of two builds of one commit, run r15; frozen base_layers
+       check of the trial, run r13.
+     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
+       structure check failed on 36 open spare-flop clock pins (fixed in the
+       flow, sign-off not run again)2
+   * - SC-13
+     - The changed netlist's new register is a spare with another name, and
+       the equivalence needs a register mapping.
+     - medium
+     - A used spare keeps its name. The sign-off's equivalence matches
+       registers by function, and its rtl check compares with the changed
+       RTL.
+     - equiv and rtl checks of the trial configuration, run r13.
+     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
+       structure check failed on 36 open spare-flop clock pins (fixed in the
+       flow, sign-off not run again)3
+   * - SC-14
+     - The ECO's configuration and the hierarchy: a tile fix changes all
+       sixteen tiles and the top's views.
+     - low
+     - Section 6.7 corrected: after a tile fix the top is signed off again on
+       the changed tile's views and GDS, and both levels' hand-off views are
+       written again. An ECO has its own configuration with the level's
+       limits and a frozen table.
+     - Trial configuration of the top, run r13. A tile trial was not run.
+     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
+       structure check failed on 36 open spare-flop clock pins (fixed in the
+       flow, sign-off not run again)4
