@@ -10,6 +10,39 @@ tiles (`gavotte_tile`) and a top level (`gavotte`) with four SRAMs.
 
 ![Routed recovered top level (release 1.1, run r12): sixteen tiles in two rows around the spine, SRAMs upright in the end columns](doc/gavotte_layout.png)
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 adds spare cells to both levels and a metal-only ECO stage, and
+takes on the weaknesses that release 1.1 lists. It has not been built and
+judged as a release: at the current commit the top's flow stops at global
+routing (run r15), so `make layout` and `make signoff` fail there. Release
+1.1 below remains the signed-off state of the project, and its figures come
+from commit a232577.
+
+What has landed, with the run that shows it:
+
+| Item | State | Run |
+|---|---|---|
+| Spare cells (specification 6.6): 18 clusters in the tile (43.3 um2, 1.02%), 12 in the top (28.9 um2, 1.04%), two scan flops and sixteen gates each, every input tied | in both flows; the tile's spare flops first left their clock pins open, which the tile's sign-off structure check failed (36 pins); the flow now ties them (commit 59180c6) | r14, r15 attempt |
+| Metal-only ECO stage (specification 6.7, eco/metal_eco.tcl) | trial on the recovered top of commit a86fd7a: one spare inverter, 3 nets rerouted, frozen (base layers), equiv and rtl pass; a change that needs a new cell is refused | r13 |
+| Top global route with spare-equipped tiles | broadcast nets chained along the spine and the centre region at 40%: routed clean at a86fd7a (setup +12.3 ps SS, hold +10.9 ps FF in the flow's report); after the clock-pin fix (commit 59180c6), the clock stage's repair removed chain buffers and setup read -299 ps at global route, so the flow stops there; keeping the chains from repair moved the overflow to the centre region's east edge (615 nets over 532 tracks). The top does not route at the current commit | r14, r15 |
+| Hold buffers at the top | 2,937 to 1,301 (559 delay cells) at a86fd7a; the padding of the router's hold repair is off (tools/README.rst) | r14 |
+| Flat timing of the top's port paths | judged against the top's own reference pins and counted in the verdict; on the layout of release 1.1 every port path reads the same slack flat as in the top's sign-off (input hold +22.0 ps SS, +11.5 ps FF), all four mode and corner runs pass | flat run on release 1.1's layout, commit 173e208 |
+| Tile recovery margin | 20 to 5 ps; tile TT leakage 18.5 to 15.9 uW recovered, RVT 75.5% to 77.5%, SLVT 2.9% to 2.2% (runs/vt_recovery.rst, commit a86fd7a); the tile's sign-off slack check passed at a86fd7a | r15 attempt |
+| Merged top GDS | written without time stamps: two merges of the same inputs are equal, and two builds of a86fd7a (working and clean) gave equal GDS and DEFs of all four databases | r15 attempt |
+
+The sign-off run of commit a86fd7a (r15 attempt, stopped after the tile's
+checks had run) passed every tile check that it reached (placement, size,
+design, LVS, parasitics, electrical, slack, corners, grid, crossings, equiv,
+routing, and frozen for the recovered tile) but structure, on the open
+spare-flop clock pins. The tops were not judged.
+
+Open for release 1.2: a routed top with spare-equipped tiles, then `make signoff`
+from an empty build and `make release`; a spare flop brought into use (no
+trial); a tile ECO trial. The two items of signoff/pending (top mutation
+score, top utilization: 50.9% without spares, 51.1% with them) stand as in
+release 1.1. Flat timing now takes about 11 minutes a mode and corner.
+
 ## Release 1.1
 
 Release 1.1 is the leakage-recovered pair of levels with the top's outline
