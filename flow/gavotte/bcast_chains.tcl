@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set chain_buffer  [$db findMaster BUFx4_ASAP7_75t_R]
 set chain_inverter [$db findMaster INVx2_ASAP7_75t_R]
+# An inverter stands beside its driver. Where the driver is held in the
+# spine's centre region, the inverter joins that region's group: outside it,
+# legalization put the inverters of the west-going chains at the region's
+# east edge, and each chain ran back across the region, which crowded the
+# cut at that edge beyond its tracks (run r16).
+set centre_group [$block findGroup spine_centre]
 
 proc is_repeater {inst} {
   expr {![$inst isFixed] && ![$inst isDoNotTouch] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}
@@ -90,6 +96,7 @@ foreach net $roots {
       set inverter [odb::dbInst_create $block $chain_inverter bcast_chain_${name}_inv]
       $inverter setLocation $driver_x $driver_y
       $inverter setPlacementStatus PLACED
+      if {$centre_group ne "NULL"} { $centre_group addInst $inverter }
       [$inverter findITerm A] connect $net
       set inverted [odb::dbNet_create $block bcast_chain_${name}_inv_out]
       [$inverter findITerm Y] connect $inverted

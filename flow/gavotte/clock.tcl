@@ -205,10 +205,14 @@ close $channel
 # Hold is repaired at both corners with 5 ps in hand. The delay cells,
 # which the *xp* pattern bars elsewhere, serve here: one replaces four or
 # five BUFx2 on an input port's path.
-repair_timing -setup -setup_margin 5
+#
+# Setup repair keeps the broadcast chains' buffers: taking them out left
+# one buffer driving two or three tile columns, and setup read -299 ps at
+# global route (run r15).
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 limit_slvt 0.20
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -skip_vt_swap
+repair_timing -setup -setup_margin 5 -skip_vt_swap -skip_buffer_removal
 set hold_repair_flags {}
 run_hook gavotte_hold_repair
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]

@@ -20,8 +20,9 @@ report_stage global_route
 
 # Setup is repaired with 25 ps in hand and with Vt swaps, because the hold
 # buffers and detailed routing took up to 25 ps from spine paths that met here.
+# The broadcast chains keep their buffers, as at the clock stage.
 repair_design
-repair_timing -setup -setup_margin 25
+repair_timing -setup -setup_margin 25 -skip_buffer_removal
 limit_slvt 0.20
 set hold_repair_flags {}
 run_hook gavotte_hold_repair
