@@ -192,18 +192,20 @@ FLAT_TAG    ?=
 # Flat timing runs in OpenSTA, the sign-off's timer. The router's own timer
 # adds delay where it takes gate inputs to switch together, which cost tile
 # 15's MAC path 20 ps that sign-off does not see (run r11).
-# The four modes and corners run side by side, three threads each, which
-# brings the eight runs of make signoff from about 90 to about 30 minutes.
-FLAT_STA := sta -no_init -threads 3 -exit
+# The two corners of a mode run side by side, seven threads each: a run
+# holds about 11 GB, so four at once would not fit the machine's 47 GB.
+FLAT_STA := sta -no_init -threads 7 -exit
 
 flat-timing:
-	@pids=; for mode in func shift; do for corner in SS FF; do \
-	  log=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_$${mode}_$${corner}.log; \
-	  MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) \
-	    FLAT_PORTS=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_ports_$${mode}_$${corner}.txt \
-	    /usr/bin/time -f '%e s wall, %M kB peak' -o $$log.time $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; for mode in func shift; do \
+	  pids=; for corner in SS FF; do \
+	    log=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_$${mode}_$${corner}.log; \
+	    MODE=$$mode CORNER=$$corner TOP_OUT=$(SIGNOFF_OUT)/$(FLAT_TOP) TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) \
+	      FLAT_PORTS=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_ports_$${mode}_$${corner}.txt \
+	      /usr/bin/time -f '%e s wall, %M kB peak' -o $$log.time $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
 	for mode in func shift; do for corner in SS FF; do \
 	  log=$(SIGNOFF_OUT)/flat$(FLAT_TAG)_$${mode}_$${corner}.log; \
 	  grep -h "^flat_timing" $$log || { echo "flat_timing: no verdict in $$log"; status=1; }; \
