@@ -67,8 +67,11 @@ figure = "leakage_share_of_closed"
 value  = "leakage_power_mw / 0.0491"
 max    = 0.5
 
-# Flat timing of the top read the tile's worst path 15 ps below the tile's
-# own run (r05), so the tile keeps that much setup slack.
+# The tile keeps the 5 ps of setup slack that its recovery keeps in hand
+# (eco/eco.mk). This goal was 15 ps while flat timing read the tile's worst
+# path 15 ps below the tile's own run (r05); run r11 traced that gap to the
+# router's timer, and in OpenSTA the flat paths inside the tiles read the
+# tile's own slack (release 1.1, run r12: +22.4 ps both).
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.015
+min    = 0.005
