@@ -16,6 +16,13 @@ file delete -force $build/global_route_congestion.rpt
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -congestion_report_file $build/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival.
+# Read before any parasitics, the SDC took a register 70 to 85 ps earlier
+# than the sign-off's at both corners (run r17), so the hold repair padded
+# the input paths that far and the sign-off read them -51 ps at SS. The
+# SDC is read again wherever the parasitics change.
+read_constraints_after_tree
+estimate_parasitics -global_routing
 report_stage global_route
 
 # Setup is repaired with 25 ps in hand and with Vt swaps, because the hold
@@ -32,6 +39,8 @@ set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+read_constraints_after_tree
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_stage global_route_repaired
@@ -50,4 +59,6 @@ check_placement -verbose
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 # The sign-off extraction read setup 11 ps below the flow's on the top (run
 # r05), so the routed repair keeps 10 ps in hand.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree
 finish_routed_stage final 5 10
