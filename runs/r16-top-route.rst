@@ -87,6 +87,8 @@ is therefore only +3.8 ps in the flow's extraction, and the routed repair
 could not reach its 10 ps target. The sign-off's extraction read the top
 11 ps below the flow in run r05, so the top's sign-off may fail setup on
 these paths: this stands as a weakness until the sign-off run judges it.
+Run r17 judged it: -51.2 ps at SS, from a reference register that the
+route stage chose before any parasitics were in.
 
 The hold buffers rose from 1,301 (commit a86fd7a, run r14) to 1,756.
 
