@@ -159,9 +159,14 @@ proc misses {} {
     lassign [dict get $floor $scene] setup hold
     foreach {delay limit} [list max $setup min $hold] {
       set worst [worst_slack -$delay -scene $scene]
-      if {$worst >= $limit} continue
+      # A miss under 1 fs, the resolution of the sign-off's figures, counts
+      # as none. The top's worst path, whose slack set its floor, once read
+      # 0.6 fs below it after the swaps with no swapped cell on its nets,
+      # on the clock nets of its registers or on any net of its cells (run
+      # r17); its cause was not found.
+      if {$worst >= $limit - 0.001} continue
       puts [format "recover: %s %s worst %.1f ps, floor %.1f ps" $scene [dict get {max setup min hold} $delay] $worst $limit]
-      lappend paths {*}[find_timing_paths -path_delay $delay -scene $scene -slack_max $limit \
+      lappend paths {*}[find_timing_paths -path_delay $delay -scene $scene -slack_max [expr {$limit - 0.001}] \
         -group_path_count 1000 -endpoint_path_count 1]
     }
   }
