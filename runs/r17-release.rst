@@ -107,7 +107,63 @@ cells and ended with no slew, load or fanout miss.
 2 Release run: commit 9f56e54
 =============================
 
-Started from a fresh clone and an empty build folder at commit 9f56e54.
-Its results follow when it ends.
+``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone and an empty
+build folder at commit 9f56e54; ``make release`` started in the same clone
+at commit c9219d0, which adds only the recorded figures, once the four
+sign-off runs had ended, side by side with the project's checks.
+
+2.1 Sign-off command
+--------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS gavotte_tile: 27 passed
+   SIGNOFF PASS gavotte_tile_recovered: 28 passed
+   SIGNOFF OPEN gavotte (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN gavotte_recovered (not signed off): 29 passed; open: mutants
+   release: SIGNOFF PASS gavotte_tile_recovered: 29 passed
+
+   gavotte:  figures: die_area_um2=1.2301e+05 cell_area_um2=2986.8 power_mw=158.19
+             setup_slack_ns=0.021924 hold_slack_ns=0.010904
+   gavotte_recovered: power_mw=155.68 setup_slack_ns=0.02195 hold_slack_ns=0.010904
+             cell_leakage_share_of_closed=0.13221
+   OPEN  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught (2 others
+                  proved equivalent)
+   PASS  drc      the deck ran on 255 of the die's 1275 windows
+   IR drop, VDD of the recovered top: 0.90 %
+
+The tile's figures: setup +37.1 ps closed and +9.4 ps recovered, hold
++7.6 ps, power 7.76 and 7.61 mW. The top's mutation check draws the same
+mutants as in release 1.1, with the same result.
+
+2.2 Flat timing
+---------------
+
+All eight runs pass. Every port path reads the same slack flat as in the
+top's own sign-off:
+
+.. code-block:: text
+
+   closed    func SS:  setup 21.9 ps, hold 16.0 ps (top alone 21.9 ps, 26.2 ps)
+   closed    func FF:  setup 229.6 ps, hold 7.6 ps (top alone 229.6 ps, 10.9 ps)
+   closed    shift SS: setup 4313.1 ps, hold 26.2 ps
+   closed    shift FF: setup 4727.4 ps, hold 9.1 ps
+   recovered func SS:  setup 9.4 ps, hold 16.0 ps (top alone 21.9 ps, 36.0 ps)
+             input ports 21.9 ps (top alone 21.9 ps), output ports 95.8 ps (95.8 ps)
+   recovered func FF:  setup 229.6 ps, hold 7.6 ps
+             hold, input ports 13.9 ps (top alone 13.9 ps)
+   recovered shift SS: setup 4313.1 ps, hold 26.9 ps
+   recovered shift FF: setup 4727.4 ps, hold 9.1 ps
+
+The recovered pair's flat setup at SS is the recovered tile's own +9.4 ps,
+and its hold at FF the tile's own +7.6 ps. A flat run at two corners side
+by side took 12 to 28 minutes and held up to 11.3 GB.
+
+2.3 Not finished when this record was written
+---------------------------------------------
+
+The release bars on the recovered top (its DRC was running), and the
+project's checks after flat timing (the bad cases of flat timing, the
+floorplan, Vt, four-state and scan-shift checks).
 
 The routed top: runs/pictures/r17_gavotte_routed.png.
