@@ -159,11 +159,24 @@ The recovered pair's flat setup at SS is the recovered tile's own +9.4 ps,
 and its hold at FF the tile's own +7.6 ps. A flat run at two corners side
 by side took 12 to 28 minutes and held up to 11.3 GB.
 
-2.3 Not finished when this record was written
----------------------------------------------
+2.3 Release bars and the project's checks
+------------------------------------------
 
-The release bars on the recovered top (its DRC was running), and the
-project's checks after flat timing (the bad cases of flat timing, the
-floorplan, Vt, four-state and scan-shift checks).
+.. code-block:: text
+
+   SIGNOFF PASS gavotte_tile_recovered: 29 passed
+   SIGNOFF FAIL gavotte_recovered (not signed off): 30 passed; failed: mutants
+
+The recovered top fails the release bars on the mutation score alone, as in
+release 1.1. The project's checks after flat timing all passed: the bad
+cases of flat timing (setup uncertainty, no parasitics, no reference) and of
+the SDC check failed as they must; the floorplan and spare-cell checks
+(the top's placed stage: 204 spare cells, 26.8 um2 without their ties, 0.91%
+of the other cells, 0.17 points of the spine's utilization); the Vt check
+(tile RVT 76.9%, SLVT 2.2%; top 97.3%, 0.3%); the four-state check (700
+cycles, 0 unknown values); scan shift of both levels, closed and recovered
+(the top: 16 chains, 5,406 shifts, 1,178 bits compared, 0 wrong).
+``make signoff`` took 12,567 s and ``make release`` 5,546 s beside the
+project's checks.
 
 The routed top: runs/pictures/r17_gavotte_routed.png.

@@ -16,7 +16,8 @@ Release 1.2 adds spare cells to both levels and a metal-only ECO stage, and
 takes on the weaknesses that release 1.1 listed. It was built from an empty
 build folder by `make signoff SIGNOFF_FLAGS=--record` and judged by the
 installed `signoff` command in run r17 (runs/r17-release.rst). Its figures
-come from commit 9f56e54 (runs/signoff.csv is committed in c9219d0). The
+come from commit 9f56e54 (runs/signoff.csv is committed in c9219d0, and
+`make release` ran at that commit). The
 RTL and the testbench are those of release 1.1.
 
 | Configuration | Verdict (run r17) |
@@ -24,7 +25,7 @@ RTL and the testbench are those of release 1.1.
 | gavotte_tile (closed) | SIGNOFF PASS, 27 checks |
 | gavotte_tile_recovered | SIGNOFF PASS, 28 checks; the release bars: SIGNOFF PASS, 29 checks |
 | gavotte (closed) | SIGNOFF OPEN: 28 checks pass, mutants open |
-| gavotte_recovered | SIGNOFF OPEN: 29 checks pass, mutants open; the release bars: run not finished when this README was written (run r17) |
+| gavotte_recovered | SIGNOFF OPEN: 29 checks pass, mutants open; the release bars: SIGNOFF FAIL on the same open item, 30 checks pass |
 
 Only SIGNOFF PASS counts as signed off: the tile is signed off at both
 stages, and the top is not, on the same single item as in release 1.1.
@@ -34,11 +35,11 @@ stages, and the top is not, on the same single item as in release 1.1.
 simulation, coverage, power, the recovery's frozen-layout check, the
 hand-off views and the die-area goal; flat timing of both pairs in both
 modes at SS and FF, port paths included (the project's check, run r17).
-The project's other checks of run r17 (the bad cases of flat timing, the
-floorplan and spare-cell checks, the Vt check, the four-state check and scan
-shift) had not finished when this README was written; CI ran them on
-commit fd1297e (below), whose RTL, tile flow and top netlist are those of
-9f56e54.
+The project's own checks of the same run all passed: the bad cases of flat
+timing and of the SDC check failed as they must, the floorplan and
+spare-cell checks of both levels, the Vt check, the four-state check and
+scan shift through every chain of both levels, closed and recovered. The
+whole `make signoff` took 12,567 s.
 
 **Open** (signoff/pending, each with the attempts behind it):
 
@@ -52,7 +53,7 @@ commit fd1297e (below), whose RTL, tile flow and top netlist are those of
 
 | Item | Result | Run |
 |---|---|---|
-| Spare cells (specification 6.6) | tile: 18 clusters, 378 cells, 43.3 um2 (1.02% of its cells); top: 12 clusters, 252 cells, 28.9 um2 (1.04%); two scan flops, fifteen gates and four tie cells a cluster, on a grid and beside the control logic, inputs and clocks tied, outputs open, placed and fixed before repair | r14 |
+| Spare cells (specification 6.6) | tile: 18 clusters, 378 cells, 43.3 um2 (1.02% of its cells); top: 12 clusters, 252 cells with their 48 tie cells, 28.9 um2 (1.04%; the placed-stage check counts 204 cells and 26.8 um2 without the ties); two scan flops, fifteen gates and four tie cells a cluster, on a grid and beside the control logic, inputs and clocks tied, outputs open, placed and fixed before repair | r14 |
 | Metal-only ECO stage (specification 6.7, eco/metal_eco.tcl, `make eco-trial`) | trial on a released top: a register bit read back inverted through one spare inverter, 3 nets rerouted; frozen check with base layers, equivalence to the synthesised and to the changed RTL pass; a change that needs a new cell is refused | r13 |
 | Flat timing of the top's port paths | judged against the top's own reference pins and counted in the verdict; on release 1.2 every port path that flat timing reported reads the same slack flat as in the top's own sign-off (functional mode, closed pair: input setup +21.9 ps at SS, input hold +13.9 ps at FF) | r17 |
 | Tile recovery margin | 20 to 5 ps, since flat timing in OpenSTA reads each tile's own slack; the recovered tile's setup goal follows it (15 to 5 ps) | r15, r17 |
