@@ -21,7 +21,7 @@ of that commit.
 
 The spare cells and the metal-only stage (sections 6.6 and 6.7) were
 reviewed in the same way (findings SC-1 to SC-14), and the specification
-was corrected where a finding held. Each was checked in runs r13 to r15.
+was corrected where a finding held. Each was checked in runs r13 to r17.
 
 The end columns, the SRAM clocks and the repair after global routing were
 reviewed later from the requirements and the changed specification alone
@@ -394,9 +394,10 @@ both corners, and are estimates.
        off needs no entry for them.
      - Floorplan checks and their bad cases, sign-off of all four
        configurations, run r15.
-     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
-       structure check failed on 36 open spare-flop clock pins (fixed in the
-       flow, sign-off not run again)
+     - passed, run r17: floorplan checks of both levels; sign-off of all
+       four configurations with spares (structure passed; the tile's 36 open
+       spare-flop clock pins of run r15 are tied since commit 59180c6); the
+       tops stay open on the mutation score alone
    * - SC-2
      - Unclocked spare flops and open outputs reach timing, crossings, the
        four-state simulation and LVS with no stated rule.
@@ -406,8 +407,8 @@ both corners, and are estimates.
        simulation judges only the control outputs.
      - Sign-off slack, constrained, crossings and LVS checks and the
        project's four-state simulation, run r15.
-     - partly: the tile's slack, constrained-path, crossings and LVS checks
-       passed with spares (r15 attempt, commit a86fd7a); the top not run
+     - passed, run r17: slack, constrained-path, crossings and LVS checks of
+       all four configurations, and the four-state check
    * - SC-3
      - The final netlist holds flops that are in neither the RTL nor the
        synthesized netlist, and CI may never prove a netlist with spares.
@@ -416,8 +417,8 @@ both corners, and are estimates.
        step reads, so CI proves a netlist with spares.
      - CI equivalence step on the placed tile with spares (66 s, equivalent);
        sign-off equiv and rtl, run r15.
-     - passed for the tile: CI equivalence step and sign-off equiv (r15
-       attempt); the top not run
+     - passed: CI equivalence step (commit fd1297e); sign-off equiv and rtl
+       of all four configurations, run r17
    * - SC-4
      - Twelve inputs on a tie against the fanout limit, and the flow's tie
        repair and buffer removal could split or strip the ties.
@@ -427,7 +428,7 @@ both corners, and are estimates.
        serve 43 inputs.
      - spare_cells.txt (72 ties in the tile, 48 in the top), sign-off
        electrical check, run r15.
-     - passed for the tile: electrical check (r15 attempt); the top not run
+     - passed, run r17: electrical check of all four configurations
    * - SC-5
      - The Vt mix and the leakage report count the spare RVT cells, and
        nothing holds the recovery to leave the spares alone.
@@ -437,8 +438,8 @@ both corners, and are estimates.
        a spare has no timing and no higher-Vt twin. Its frozen check keeps
        the closed database's logic.
      - Vt report and recovery frozen check, run r15.
-     - partly: Vt report at commit a86fd7a (runs/vt_recovery.rst); the tile's
-       recovery frozen check passed (r15 attempt)
+     - passed, run r17: Vt report at commit 9f56e54 (runs/vt_recovery.rst)
+       and the frozen check of both recovered levels
    * - SC-6
      - No rule on whether spares count in utilization, and the top's 56%
        target is missed.
@@ -464,8 +465,8 @@ both corners, and are estimates.
        cells with their halos, blockages and regions, stepping outwards from
        its point. Fill comes after.
      - check_placement in the flow, sign-off placement and DRC, run r15.
-     - partly: flow check_placement and the tile's sign-off placement check
-       passed (r15 attempt); DRC not run
+     - passed, run r17: flow check_placement, sign-off placement and DRC of
+       all four configurations (the top's DRC on its 255 sampled windows)
    * - SC-9
      - Reach of spares in the top, wires of a change across the crowded
        spine, and antennas of new long wires.
