@@ -147,16 +147,17 @@ high from beat 0 to beat 255 except while tready is low.
 -------
 
 The registers are 32 bits wide at the byte addresses below. Reserved bits read
-zero. Unmapped addresses read zero and ignore writes, with an OKAY response.
+zero. An address above 0x28 is unmapped: a read of it returns zero, a write
+changes nothing, and both are answered SLVERR (section 6).
 
 ======= ============== ======== ========== ==================================================
 Address Name           Access   Reset      Fields
 ======= ============== ======== ========== ==================================================
-0x00    ID             RO       0x47560001 identification
+0x00    ID             RO       0x47560002 identification, metal revision 2
 0x04    CONTROL        RW       0          bit 0 ENABLE, start bundles
 0x08    NOISE_VAR      RW       0          s, unsigned, in units of the squared input LSB
-0x0C    STATUS         W1C      0          bit 0 DONE, bit 1 PIVOT, bit 2 DROP
-0x10    IRQ_ENABLE     RW       0          bits 2:0, enable of the STATUS bits
+0x0C    STATUS         W1C      0          bit 0 DONE, bit 1 PIVOT, bit 2 DROP, bit 3 ADDR_ERR
+0x10    IRQ_ENABLE     RW       0          bits 3:0, enable of the STATUS bits
 0x14    BUNDLE_COUNT   RO       0          bundles completed, wraps at 2\ :sup:`32`
 0x18    DROP_COUNT     RO       0          bits 15:0, frames discarded, stops at 65,535
 0x1C    COLUMN_STEP    RO       0          bits 7:0, longest column step of the last bundle
@@ -171,7 +172,12 @@ Address Name           Access   Reset      Fields
 
 - DONE is set when the last weight of a bundle is in its weight SRAM. PIVOT is
   set when a pivot is clamped (block specification, section 2.5). DROP is set
-  when an input frame is discarded.
+  when an input frame is discarded. ADDR_ERR is set when the core acts on a
+  read or a write of an unmapped address. A request answered during a reset
+  (section 7) is not acted on and does not set it.
+- ID bits 1:0 give the metal revision. The first layout read 0x47560001. The
+  metal-only change that added SLVERR at unmapped addresses and ADDR_ERR reads
+  0x47560002, so that software can tell the two apart.
 - COLUMN_STEP is the longest interval, in core cycles, between two pivots of
   successive column steps arriving at the sequencer in the last completed
   bundle. The up path has the same latency from every tile, so this equals the
@@ -189,6 +195,7 @@ The outcome where requests meet on one register or resource is listed below.
 Case                                                         Outcome
 ============================================================ ============================================
 STATUS bit set by an event in the cycle of a write of 1      the bit stays set, the event is not lost
+ADDR_ERR cleared in the cycle that an unmapped request acts  the bit stays set
 Write and read of one register in flight together            order is free, the read returns old or new
 NOISE_VAR written during a bundle                            the bundle keeps the value sampled at start
 ENABLE cleared during a bundle                               the bundle completes, no new one starts
@@ -203,7 +210,20 @@ Engine and output stream                                     never on one weight
 The slave holds at most one write and one read. AW and W can arrive in either
 order or together. The write is performed once both have been taken, and B
 follows. A read is answered on R. Each request acts exactly once in the core
-domain. BRESP and RRESP are OKAY, except as stated in section 7.
+domain.
+
+The response of each request is given below. The reset case takes precedence,
+so a request to an unmapped address that a reset aborts is answered once, as
+section 7 states, and does not set ADDR_ERR.
+
+=================================================== ======== ===============================
+Request                                             Response Effect
+=================================================== ======== ===============================
+Read or write of a mapped address                   OKAY     as section 5
+Read of an unmapped address                         SLVERR   RDATA zero, ADDR_ERR set
+Write of an unmapped address, any WSTRB             SLVERR   nothing written, ADDR_ERR set
+Request held while the core reset acts (section 7)  SLVERR   RDATA zero, no effect
+=================================================== ======== ===============================
 
 7 Resets
 ========
