@@ -5,6 +5,11 @@
 #
 #   connect INST/PIN NET            move a pin to a net, which is made if new
 #   use LABEL KIND PIN=NET ...      wire a free spare of that kind
+#   use LABEL KIND PIN=NET ... at=SPARE      wire that spare, free and of KIND
+#
+# A spare flop's clock pin takes PIN=leaf:PORT, the leaf net of that clock
+# port's tree with the register sink nearest to the chosen spare. The tree
+# is followed through buffers only, so a gated branch is never taken.
 #
 # connect lines are applied first. A use line takes the free spare of KIND
 # (INVx2, NAND2x1, ..., the cell without its _ASAP7_75t_R) nearest the
@@ -44,11 +49,13 @@ foreach line [split [read $channel] "\n"] {
     use {
       if {[llength $words] < 4} { error "metal_eco: line $number: use LABEL KIND PIN=NET ..." }
       set pins {}
+      set named ""
       foreach word [lrange $words 3 end] {
         if {![regexp {^([^=]+)=(.+)$} $word -> pin net]} { error "metal_eco: line $number: $word is not PIN=NET" }
+        if {$pin eq "at"} { set named $net; continue }
         dict set pins $pin $net
       }
-      lappend uses [list $number [lindex $words 1] [lindex $words 2] $pins]
+      lappend uses [list $number [lindex $words 1] [lindex $words 2] $pins $named]
     }
     add - insert - create - buffer - resize - swap - size - move - place {
       refuse "line $number asks to [lindex $words 0] a cell, which changes the base layers"
@@ -143,9 +150,12 @@ proc net_points {name} {
   return $points
 }
 
+# A net that only spares hold is placed by the spares chosen before, so a
+# use line that builds on another follows it.
 set chosen {}
+set spare_points {}
 foreach edit $uses {
-  lassign $edit number label kind pins
+  lassign $edit number label kind pins named
   if {![dict exists $free $kind]} {
     refuse "line $number: no spare $kind in this level; $label needs a new cell"
   }
@@ -154,11 +164,16 @@ foreach edit $uses {
   dict for {pin net} $pins {
     set mterm [$master findMTerm $pin]
     if {$mterm eq "NULL" || [$mterm getSigType] in {POWER GROUND}} { error "metal_eco: line $number: $kind has no signal pin $pin" }
+    if {[string match leaf:* $net]} {
+      if {[$block findBTerm [string range $net 5 end]] eq "NULL"} { error "metal_eco: line $number: no clock port [string range $net 5 end]" }
+      continue
+    }
     if {[$mterm getIoType] eq "OUTPUT"} {
       if {[driven $net]} { error "metal_eco: line $number: $net has a driver already" }
       dict set drivers $net $label/$pin
     }
     lappend points {*}[net_points $net]
+    if {[dict exists $spare_points $net]} { lappend points {*}[dict get $spare_points $net] }
   }
   if {![llength $points]} { error "metal_eco: line $number: no pin on the nets of $label to place it by" }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
@@ -169,20 +184,74 @@ foreach edit $uses {
   set gap Inf
   foreach inst [dict get $free $kind] {
     if {$inst in [dict values $chosen]} continue
+    if {$named ne "" && [$inst getName] ne $named} continue
     lassign [centre [$inst getBBox]] sx sy
     set distance [ord::dbu_to_microns [expr {round(abs($sx - $x) + abs($sy - $y))}]]
     if {$distance < $gap} { set gap $distance; set best $inst }
   }
   set where [format "(%.1f, %.1f) um" [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+  if {$best eq "" && $named ne ""} { refuse "line $number: $named is not a free spare $kind" }
   if {$best eq ""} { refuse "line $number: every spare $kind is taken; $label needs a new cell" }
   if {$gap > $reach} {
     refuse [format "line %d: the nearest free spare %s, %s, is %.1f um from the pins of %s at %s, beyond %.1f um" \
       $number $kind [$best getName] $gap $label $where $reach]
   }
   dict set chosen $label $best
+  dict set kinds $label $kind
+  dict for {pin net} $pins { dict lappend spare_points $net [centre [$best getBBox]] }
   dict set distances $label $gap
   dict set centroids $label $where
   puts [format "metal_eco: %s takes %s, %.1f um from the centroid of its pins at %s" $label [$best getName] $gap $where]
+}
+
+# ---------------------------------------------------------------- clock leaves
+# Leaf nets of a clock port: nets of its buffer tree that reach a register's
+# clock pin, each with the places of those pins.
+proc clock_leaves {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![is_spare $inst]} {
+        lappend sinks [centre [$iterm getBBox]]
+      }
+    }
+    if {[llength $sinks]} { dict set leaves [$net getName] $sinks }
+  }
+  return $leaves
+}
+
+set leaf_of {}
+foreach edit $uses {
+  lassign $edit number label kind pins
+  dict for {pin net} $pins {
+    if {![string match leaf:* $net]} continue
+    lassign [centre [[dict get $chosen $label] getBBox]] sx sy
+    set best ""
+    set gap Inf
+    dict for {leaf sinks} [clock_leaves [string range $net 5 end]] {
+      foreach sink $sinks {
+        set distance [ord::dbu_to_microns [expr {round(abs([lindex $sink 0] - $sx) + abs([lindex $sink 1] - $sy))}]]
+        if {$distance < $gap} { set gap $distance; set best $leaf }
+      }
+    }
+    if {$best eq ""} { error "metal_eco: line $number: the tree of [string range $net 5 end] has no leaf" }
+    dict set leaf_of $label,$pin $best
+    puts [format "metal_eco: %s/%s takes leaf %s, whose nearest register is %.1f um away" $label $pin $best $gap]
+  }
 }
 
 # ---------------------------------------------------------------- before
@@ -201,7 +270,7 @@ proc through_slacks {} {
     foreach delay {max min} {
       set paths [find_timing_paths -through [moved_pins] -path_delay $delay {*}$scene]
       dict set slacks ${corner}_[dict get {max setup min hold} $delay] \
-        [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        [expr {[llength $paths] ? [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]] : "none"}]
     }
   }
   return $slacks
@@ -256,6 +325,8 @@ foreach edit $connects {
   touch [$iterm getNet]
   $iterm disconnect
   set net [net_named $name]
+  # A cell taken out of use is tied off on a spare tie, whose net is held.
+  if {[string match spare_tie_* $name]} { $net setDoNotTouch 0 }
   $iterm connect $net
   touch $net
   puts "metal_eco: $inst/$pin to $name"
@@ -266,6 +337,7 @@ foreach edit $uses {
   set spare [dict get $chosen $label]
   $spare setDoNotTouch 0
   dict for {pin name} $pins {
+    if {[dict exists $leaf_of $label,$pin]} { set name [dict get $leaf_of $label,$pin] }
     set iterm [$spare findITerm $pin]
     set tie [$iterm getNet]
     if {$tie ne "NULL"} {
@@ -311,6 +383,28 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set_case_analysis 0 [get_ports scan_en]
 report_stage final
 set through_after [through_slacks]
+
+# Each spare put to use, through its output, and a flop also at its data
+# pin, at both corners
+proc slack_of {paths} {
+  expr {[llength $paths] ? [format %.1f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]] : "none"}
+}
+set spare_slacks {}
+dict for {label spare} $chosen {
+  set name [$spare getName]
+  set output [lindex [lmap iterm [$spare getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getMTerm] getName] : [continue]} }] 0]
+  set figures {}
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach delay {max min} {
+      lappend figures [slack_of [find_timing_paths -through [get_pins $name/$output] -path_delay $delay {*}$scene]]
+      if {[[$spare getMaster] isSequential]} {
+        lappend figures [slack_of [find_timing_paths -to [get_pins $name/D] -path_delay $delay {*}$scene]]
+      }
+    }
+  }
+  dict set spare_slacks $label $figures
+}
 if {[llength [moved_pins]]} {
   report_checks -through [moved_pins] -path_delay max -format full_clock_expanded -digits 1 > $build/eco_paths.rpt
   report_checks -through [moved_pins] -path_delay min -digits 1 >> $build/eco_paths.rpt
@@ -323,6 +417,16 @@ dict for {label spare} $chosen {
   puts $summary [format "%-22s %s %s at (%.1f, %.1f) um, %.1f um from the centroid %s" use $label [$spare getName] \
     [ord::dbu_to_microns [expr {round($sx)}]] [ord::dbu_to_microns [expr {round($sy)}]] \
     [dict get $distances $label] [dict get $centroids $label]]
+}
+set used {}
+dict for {label kind} $kinds { dict incr used $kind }
+dict for {kind spares} $free {
+  puts $summary [format "%-22s %-10s %3d used %3d left" spares $kind \
+    [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}] \
+    [expr {[llength $spares] - ([dict exists $used $kind] ? [dict get $used $kind] : 0)}]]
+}
+dict for {key leaf} $leaf_of {
+  puts $summary [format "%-22s %s %s" clock_leaf $key $leaf]
 }
 puts $summary [format "%-22s %10s %10s" net before_um after_um]
 set added 0
@@ -345,6 +449,10 @@ dict for {figure before} $through_before {
   set after [dict get $through_after $figure]
   puts $summary [format "%-22s %10s %10s ps, through the moved pins" $figure \
     [expr {$before eq "none" ? $before : [format %.1f $before]}] [expr {$after eq "none" ? $after : [format %.1f $after]}]]
+}
+puts $summary [format "%-22s %s" spare_slacks "setup and hold in ps at [join $corners { and }], through the output (and to D for a flop)"]
+dict for {label figures} $spare_slacks {
+  puts $summary [format "%-22s %-22s %s" spare_slack $label $figures]
 }
 close $summary
 puts [read [set channel [open $build/eco_summary.txt]]]
