@@ -3,10 +3,11 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- sources
-# The databases handed off: the leakage-recovered ones (eco/eco.mk, read
-# first). The closed ones are handed off by HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP).
+# The databases handed off: the leakage-recovered tile (eco/eco.mk) and the
+# top after its metal-only change (eco/metal.mk), both read first. Others are
+# handed off by naming them, such as HANDOFF_TOP=$(RECOVER_TOP).
 HANDOFF_TILE ?= $(RECOVER_TILE)
-HANDOFF_TOP  ?= $(RECOVER_TOP)
+HANDOFF_TOP  ?= $(METAL)
 
 HANDOFF      := $(BUILD_ROOT)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs

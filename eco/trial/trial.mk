@@ -37,9 +37,10 @@ $(ECO_SNAPSHOT)/%: FORCE
 	@cmp -s $(call eco_source,$*) $@ || cp $(call eco_source,$*) $@
 
 # ---------------------------------------------------------------- changed RTL
-$(ECO_RTL)/patched: $(RTL_FILES) eco/trial/read_back_inverted.patch
+# The trial changes release 1.2's RTL, which the base layouts are built from.
+$(ECO_RTL)/patched: $(BASE_RTL_FILES) eco/trial/read_back_inverted.patch
 	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
-	cp $(RTL_FILES) $(ECO_RTL)/
+	cp $(BASE_RTL_FILES) $(ECO_RTL)/
 	patch -p1 -d $(ECO_TRIAL) < eco/trial/read_back_inverted.patch
 	touch $@
 
