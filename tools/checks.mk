@@ -101,10 +101,12 @@ SCAN_LEVEL    ?= gavotte_tile
 SCAN_STAGE    ?= placed
 # SCAN_SUFFIX=_recovered takes the layouts from the recovered folders (with
 # SCAN_STAGE=final); the chains are those that the flow stitched.
+# SCAN_TOP_SUFFIX names the top's folder where it differs (_metal).
 SCAN_SUFFIX   ?=
+SCAN_TOP_SUFFIX ?= $(SCAN_SUFFIX)
 SCAN_CHAINS   ?= $(BUILD_ROOT)/$(SCAN_LEVEL)/scan_chains.txt
 SCAN_NETLISTS ?=
-SCAN           = $(CHECKS)/scan$(SCAN_SUFFIX)
+SCAN           = $(CHECKS)/scan$(SCAN_SUFFIX)$(filter-out $(SCAN_SUFFIX),$(SCAN_TOP_SUFFIX))
 SCAN_MODELS    = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_MODELS)/empty.v tb/fakeram_256x128.sv
 
 # $(call scan_run,NAME,TOP,CHAIN_FILE,NETLISTS): set-up and shift, failing on any wrong bit
@@ -119,12 +121,12 @@ define scan_run
 	@grep -q '^scan_shift: PASS' $(SCAN)/$(1)/shift.log
 endef
 
-# $(call scan_netlist,LEVEL,EXTRA_LEFS): netlist of the level's layout, with every port kept
+# $(call scan_netlist,LEVEL,EXTRA_LEFS,SUFFIX): netlist of the level's layout, with every port kept
 define scan_netlist
-	@test -f $(BUILD_ROOT)/$(1)$(SCAN_SUFFIX)/$(SCAN_STAGE).def \
-	  || { echo "scan_shift: FAIL: layout $(BUILD_ROOT)/$(1)$(SCAN_SUFFIX)/$(SCAN_STAGE).def is missing"; false; }
+	@test -f $(BUILD_ROOT)/$(1)$(3)/$(SCAN_STAGE).def \
+	  || { echo "scan_shift: FAIL: layout $(BUILD_ROOT)/$(1)$(3)/$(SCAN_STAGE).def is missing"; false; }
 	@mkdir -p $(SCAN)/netlists
-	NETLIST_DEF=$(BUILD_ROOT)/$(1)$(SCAN_SUFFIX)/$(SCAN_STAGE).def NETLIST_FILE=$(SCAN)/netlists/$(1).v NETLIST_LEFS='$(strip $(2))' \
+	NETLIST_DEF=$(BUILD_ROOT)/$(1)$(3)/$(SCAN_STAGE).def NETLIST_FILE=$(SCAN)/netlists/$(1).v NETLIST_LEFS='$(strip $(2))' \
 	  $(PNR_TOOL) -exit tools/equiv/write_netlist.tcl > $(SCAN)/netlists/$(1).log 2>&1 \
 	  || { tail -20 $(SCAN)/netlists/$(1).log; false; }
 endef
@@ -132,9 +134,9 @@ endef
 scan-shift:
 	@test -f $(SCAN_CHAINS) || { echo "scan_shift: FAIL: chain file $(SCAN_CHAINS) is missing"; false; }
 ifeq ($(strip $(SCAN_NETLISTS)),)
-	$(call scan_netlist,gavotte_tile,)
+	$(call scan_netlist,gavotte_tile,,$(SCAN_SUFFIX))
 ifeq ($(SCAN_LEVEL),gavotte)
-	$(call scan_netlist,gavotte,$(KIT)/lef/fakeram_256x128.lef $(BUILD_ROOT)/gavotte_tile$(SCAN_SUFFIX)/views/gavotte_tile.lef)
+	$(call scan_netlist,gavotte,$(KIT)/lef/fakeram_256x128.lef $(BUILD_ROOT)/gavotte_tile$(SCAN_SUFFIX)/views/gavotte_tile.lef,$(SCAN_TOP_SUFFIX))
 	$(call scan_run,gavotte,gavotte,$(SCAN_CHAINS),$(SCAN)/netlists/gavotte.v $(SCAN)/netlists/gavotte_tile.v)
 else
 	$(call scan_run,gavotte_tile,gavotte_tile,$(SCAN_CHAINS),$(SCAN)/netlists/gavotte_tile.v)
