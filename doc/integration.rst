@@ -18,10 +18,21 @@ and its abstract blocks every layer up to M9, so the SoC routes around it.
 ``make handoff`` writes the views of both levels into build/handoff/gavotte/
 and build/handoff/gavotte_tile/ and lists them in build/handoff/MANIFEST.txt,
 with the make target that wrote each one and the sha256 of the databases
-used. The views are written from the leakage-recovered databases
-(build/gavotte_tile_recovered/ and build/gavotte_recovered/), which are the
-closed routed databases with cells swapped to higher-threshold twins of the
-same footprint. HANDOFF_TILE and HANDOFF_TOP in flow/handoff.mk name them.
+used. The tile's views are written from the leakage-recovered tile
+(build/gavotte_tile_recovered/), the closed routed database with cells
+swapped to higher-threshold twins of the same footprint. The top's views are
+written from build/gavotte_metal/, the recovered top of release 1.2 with the
+metal-only change of release 1.3. HANDOFF_TILE and HANDOFF_TOP in
+flow/handoff.mk name them.
+
+Release 1.3 changes the top's metal layers only. Its base layers, pins,
+outline and the tile are those of release 1.2, so the SoC's floorplan and
+the tile's views stay as they were. Software sees the change as register-map
+revision 2 (Gavotte-MUD interface specification, sections 5 and 6): a read
+or write of an unmapped address is answered SLVERR, STATUS bit 3 (ADDR_ERR)
+records it and IRQ_ENABLE bit 3 enables it on irq, and ID reads 0x47560002
+in place of 0x47560001. A driver that must run on both revisions reads ID
+first.
 
 2 Pins
 ======

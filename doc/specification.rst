@@ -690,21 +690,46 @@ stays out of scan, with its scan input and enable tied, so the chains and
 their shift tests do not change. The change's record lists such a flop as
 untested by scan.
 
+Release 1.3 used two flops and 24 gates of the three clusters beside the
+register interface (columns at 32 to 36 um, 70 to 75 um and 94 to 99 um of
+the spine, section 6.7). The change used every AND2, AO21 and AO22 of the
+two nearer clusters and all but one NOR2, while the XOR2s, BUFx2s and most
+inverters stayed free. The read multiplexer of the register interface had
+15 ps of setup slack at SS, and its nearest spares lie 10 to 15 um from it,
+so one gate on its path cost about 50 ps. The next base layout therefore
+needs a cluster inside the register interface's read multiplexer, twice the
+AND2, OR2 and AO21 in the focus clusters in place of XOR2 and BUFx2, and
+some 70 ps of setup margin on the paths from the read address into
+read_data.
+
 6.7 Metal-only changes
 ----------------------
 
 A functional fix after tape-out is made on the released routed database of
 the level, which is the leakage-recovered one that was handed off, never by
 a new run of the flow. The flow is deterministic, so make rebuilds that
-database exactly from the release's commit. Its RTL change stands as a patch,
-which is applied to a copy of the RTL and synthesized again for the
-equivalence checks. The netlist change is written as a short list of edits.
-Each edit takes a free spare of the named kind, the one nearest the pins
-that it will join, or moves an existing pin to another net. A spare is free
-while every input is on its tie and its output is open, in the database
-being changed, so that a second fix on top of a first takes other spares.
-The stage refuses a change that needs a new cell, or that moves or resizes
-one.
+database exactly. Once the fix is in rtl/, the base is rebuilt from the
+release's RTL recovered from rtl/: make copies rtl/ to build/base_rtl,
+applies the fix's patch (eco/addr_err.patch for release 1.3) in reverse,
+and checks every file against the release's sums (eco/release_1.2.sha256).
+Both levels are synthesized from that copy, and their stages keep the hashes
+of the release's build, because each stage is hashed on the files' content
+under their names in rtl/. make check-base compares the rebuilt routed DEF
+and GDS of all four base databases with the release's sums, byte for byte.
+The changed RTL in rtl/ is synthesized again for the equivalence checks.
+
+The netlist change is written as a short list of edits (eco/addr_err.change
+for release 1.3), each with its reason. An edit moves an existing pin to
+another net, or wires a spare of the named kind. The spare is either named
+in the edit or the free one nearest the pins that it will join, within 40 um.
+A spare is free while every input is on its tie and its output is open, in
+the database being changed, so that a second fix on top of a first takes
+other spares. A spare flop's clock is the leaf net of its domain's tree
+whose nearest register is closest to the flop, found through buffers only.
+Pins may also move to take a signal ahead of a hold buffer whose path keeps
+its hold margin without it, to swap like pins of a gate, or to tie a cell
+that drives nothing any more to a spare tie. The stage refuses a change that
+needs a new cell, or that moves or resizes one.
 
 The stage makes the new connections on the spares, routes the changed nets
 globally in incremental mode, removes the old wires of every net whose pins
@@ -716,6 +741,14 @@ fill included, with its master, place and orientation), so only wires and
 vias may differ. Equivalence proves the changed netlist equal to the
 synthesized netlist of the changed RTL and to the changed RTL itself. A
 used spare keeps its name, and the proof matches its register by function.
+The frozen check lists the spare flops that join a clock tree, since it
+counts them as changed clock sinks. The stage's summary gives the spares used
+and left by kind, each flop's clock leaf, the rerouted nets with their
+length before and after, and setup and hold at both corners through the
+moved pins before and after the change, through each spare used and at each
+new flop's data pin. In make, the change of release 1.3 is the stage
+build/gavotte_metal after the recovery (eco/metal.mk), and its sign-off
+configuration is signoff/gavotte_metal.toml, the release's top.
 
 The tile has one master, so a tile fix changes all sixteen tiles. The top
 is then timed, checked and signed off again on the changed tile's views and
