@@ -32,7 +32,10 @@ revision 2 (Gavotte-MUD interface specification, sections 5 and 6): a read
 or write of an unmapped address is answered SLVERR, STATUS bit 3 (ADDR_ERR)
 records it and IRQ_ENABLE bit 3 enables it on irq, and ID reads 0x47560002
 in place of 0x47560001. A driver that must run on both revisions reads ID
-first.
+first. The SoC's interconnect passes the SLVERR on as a bus error, so
+software that probed unmapped addresses now takes a fault there, and
+software that wrote ones to the reserved bits of IRQ_ENABLE now enables
+ADDR_ERR on irq.
 
 2 Pins
 ======

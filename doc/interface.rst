@@ -146,9 +146,10 @@ high from beat 0 to beat 255 except while tready is low.
 5.1 Map
 -------
 
-The registers are 32 bits wide at the byte addresses below. Reserved bits read
-zero. An address above 0x28 is unmapped: a read of it returns zero, a write
-changes nothing, and both are answered SLVERR (section 6).
+The registers are 32 bits wide at the byte addresses below, decoded by word:
+address bits 1:0 are ignored. Reserved bits read zero. A word address above
+0x28 (0x2C to 0xFC) is unmapped: a read of it returns zero, a write changes
+nothing, and both are answered SLVERR (section 6).
 
 ======= ============== ======== ========== ==================================================
 Address Name           Access   Reset      Fields
@@ -196,6 +197,7 @@ Case                                                         Outcome
 ============================================================ ============================================
 STATUS bit set by an event in the cycle of a write of 1      the bit stays set, the event is not lost
 ADDR_ERR cleared in the cycle that an unmapped request acts  the bit stays set
+ADDR_ERR clear and an unmapped read in flight together       order is free, the bit ends set or clear
 Write and read of one register in flight together            order is free, the read returns old or new
 NOISE_VAR written during a bundle                            the bundle keeps the value sampled at start
 ENABLE cleared during a bundle                               the bundle completes, no new one starts
@@ -212,9 +214,10 @@ order or together. The write is performed once both have been taken, and B
 follows. A read is answered on R. Each request acts exactly once in the core
 domain.
 
-The response of each request is given below. The reset case takes precedence,
-so a request to an unmapped address that a reset aborts is answered once, as
-section 7 states, and does not set ADDR_ERR.
+The response of each request is given below. The core reset case takes
+precedence, so a request to an unmapped address that a core reset aborts is
+answered once, as section 7 states, and does not set ADDR_ERR. A request's
+effect on STATUS and on irq is in place by the time its response is valid.
 
 =================================================== ======== ===============================
 Request                                             Response Effect
@@ -241,8 +244,11 @@ core_rst_n  Clears every register of section 5, the sequencer and the bundle in 
             four SRAMs' bookkeeping, ends any weight bundle being sent and restarts input framing.
             AWREADY, WREADY and ARREADY are low from the cycle in which the core reset reaches the
             bus interface until it releases. A request that the bus interface holds and the core
-            has not acted on is answered once, with SLVERR and read data zero.
-axil_rst_n  Clears only the bus interface. Requests in flight are abandoned without a response.
+            has not acted on is answered once, with SLVERR and read data zero. One that the core
+            has acted on keeps its own response. A write of which only the address or only the
+            data was taken waits, and acts once the other half is taken after the release.
+axil_rst_n  Clears only the bus interface. Requests in flight are abandoned without a response,
+            and one that the core had acted on keeps its effect, ADDR_ERR included.
             Configuration, status, counters and the bundle in flight are kept.
 =========== =====================================================================================
 
