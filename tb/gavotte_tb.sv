@@ -26,10 +26,13 @@ module gavotte_tb;
   localparam logic [7:0] REG_EXPONENT      = 8'h24;
   localparam logic [7:0] REG_BUFFER_STATE  = 8'h28;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4756_0001;
-  localparam logic [31:0] STATUS_DONE  = 32'h1;
-  localparam logic [31:0] STATUS_PIVOT = 32'h2;
-  localparam logic [31:0] STATUS_DROP  = 32'h4;
+  localparam logic [31:0] ID_VALUE        = 32'h4756_0002;
+  localparam logic [31:0] STATUS_DONE     = 32'h1;
+  localparam logic [31:0] STATUS_PIVOT    = 32'h2;
+  localparam logic [31:0] STATUS_DROP     = 32'h4;
+  localparam logic [31:0] STATUS_ADDR_ERR = 32'h8;
+
+  localparam logic [7:0] UNMAPPED [6] = '{8'h2C, 8'h30, 8'h40, 8'h80, 8'hC4, 8'hFC};
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -240,11 +243,13 @@ module gavotte_tb;
   longint aw_cycle;
   longint w_cycle;
   longint ar_cycle;
+  logic [7:0] aw_address;
+  logic [7:0] ar_address;
   int     axil_requests;
 
   // Register shadows written by the bench
   logic [31:0] noise_shadow;
-  logic [2:0]  ie_shadow;
+  logic [3:0]  ie_shadow;
   longint      ie_settled;
 
   // irq edges
@@ -337,6 +342,14 @@ module gavotte_tb;
   // ==========================================================================
   // Port monitor
   // ==========================================================================
+
+  function automatic bit is_mapped(input logic [7:0] addr);
+    return addr[7:2] <= REG_BUFFER_STATE[7:2];
+  endfunction
+
+  function automatic logic [1:0] expected_resp(input logic [7:0] addr);
+    return is_mapped(addr) ? RESP_OKAY : RESP_SLVERR;
+  endfunction
 
   function automatic void monitor_resets();
     if (core_rst_n !== 1'b1) begin
@@ -520,7 +533,10 @@ module gavotte_tb;
     if (s_axil_bvalid === 1'b1) begin
       if (!(aw_open && w_open))
         fail("write response without a write taken");
-      if (!(s_axil_bresp === RESP_OKAY || (s_axil_bresp === RESP_SLVERR && write_saw_reset)))
+      if (!is_mapped(aw_address)) begin
+        if (s_axil_bresp !== RESP_SLVERR)
+          fail($sformatf("write response %b at unmapped address %h", s_axil_bresp, aw_address));
+      end else if (!(s_axil_bresp === RESP_OKAY || (s_axil_bresp === RESP_SLVERR && write_saw_reset)))
         fail($sformatf("write response %b", s_axil_bresp));
       if (s_axil_bready === 1'b1) begin
         aw_open = 1'b0;
@@ -533,7 +549,10 @@ module gavotte_tb;
     if (s_axil_rvalid === 1'b1) begin
       if (!ar_open)
         fail("read response without a read taken");
-      if (!(s_axil_rresp === RESP_OKAY || (s_axil_rresp === RESP_SLVERR && read_saw_reset)))
+      if (!is_mapped(ar_address)) begin
+        if (s_axil_rresp !== RESP_SLVERR)
+          fail($sformatf("read response %b at unmapped address %h", s_axil_rresp, ar_address));
+      end else if (!(s_axil_rresp === RESP_OKAY || (s_axil_rresp === RESP_SLVERR && read_saw_reset)))
         fail($sformatf("read response %b", s_axil_rresp));
       if (s_axil_rresp === RESP_SLVERR && s_axil_rdata !== '0)
         fail($sformatf("read data %h with SLVERR", s_axil_rdata));
@@ -557,8 +576,9 @@ module gavotte_tb;
     if (aw_fire) begin
       if (aw_open)
         fail("second write address taken while a write is held");
-      aw_open  = 1'b1;
-      aw_cycle = cycle;
+      aw_open    = 1'b1;
+      aw_cycle   = cycle;
+      aw_address = s_axil_awaddr;
       axil_requests++;
     end
     if (w_fire) begin
@@ -570,8 +590,9 @@ module gavotte_tb;
     if (ar_fire) begin
       if (ar_open)
         fail("second read address taken while a read is held");
-      ar_open  = 1'b1;
-      ar_cycle = cycle;
+      ar_open    = 1'b1;
+      ar_cycle   = cycle;
+      ar_address = s_axil_araddr;
       axil_requests++;
     end
   endfunction
@@ -1044,7 +1065,7 @@ module gavotte_tb;
     if (addr == REG_NOISE_VAR)
       noise_shadow = merge_bytes(noise_shadow, data, strb);
     if (addr == REG_IRQ_ENABLE && strb[0]) begin
-      ie_shadow  = data[2:0];
+      ie_shadow  = data[3:0];
       ie_settled = cycle + 16;
     end
   endfunction
@@ -1056,7 +1077,7 @@ module gavotte_tb;
       ie_settled = 64'h7FFF_FFFF_FFFF_FFFF;
     post_write(make_job(addr, data, strb));
     wait_write();
-    check(write_got && write_resp === RESP_OKAY,
+    check(write_got && write_resp === expected_resp(addr),
           $sformatf("write of %h to %h: response %b", data, addr, write_resp));
     note_write(addr, data, strb);
   endtask
@@ -1065,7 +1086,8 @@ module gavotte_tb;
     post_read(make_job(addr));
     wait_read();
     data = read_data;
-    check(read_got && read_resp === RESP_OKAY, $sformatf("read of %h: response %b", addr, read_resp));
+    check(read_got && read_resp === expected_resp(addr),
+          $sformatf("read of %h: response %b", addr, read_resp));
   endtask
 
   task automatic reg_expect(input logic [7:0] addr, input logic [31:0] expected,
@@ -1123,18 +1145,38 @@ module gavotte_tb;
     reg_expect(REG_BUFFER_STATE, '0, what);
   endtask
 
+  // Every mapped register, with the streams idle since the last reset
+  task automatic check_mapped_registers(input logic [31:0] control, input logic [3:0] status,
+                                        input string what);
+    reg_expect(REG_ID,            ID_VALUE, what);
+    reg_expect(REG_CONTROL,       control, what);
+    reg_expect(REG_NOISE_VAR,     noise_shadow, what);
+    reg_expect(REG_STATUS,        {28'b0, status}, what);
+    reg_expect(REG_IRQ_ENABLE,    {28'b0, ie_shadow}, what);
+    reg_expect(REG_BUNDLE_COUNT,  '0, what);
+    reg_expect(REG_DROP_COUNT,    '0, what);
+    reg_expect(REG_COLUMN_STEP,   '0, what);
+    reg_expect(REG_BUNDLE_CYCLES, '0, what);
+    reg_expect(REG_EXPONENT,      '0, what);
+    reg_expect(REG_BUFFER_STATE,  '0, what);
+  endtask
+
+  function automatic logic [7:0] random_unmapped();
+    return {6'($urandom_range(REG_BUFFER_STATE[7:2] + 1, 63)), 2'($urandom_range(3))};
+  endfunction
+
   function automatic int accepted_since_reset();
     return accepted;
   endfunction
 
-  task automatic check_irq_level(input logic [2:0] status, input string what);
+  task automatic check_irq_level(input logic [3:0] status, input string what);
     wait_cycles(8);
     check(irq === |(status & ie_shadow),
           $sformatf("%s: irq %b with STATUS %b and IRQ_ENABLE %b", what, irq, status, ie_shadow));
   endtask
 
-  task automatic check_status(input logic [2:0] expected, input string what);
-    reg_expect(REG_STATUS, {29'b0, expected}, what);
+  task automatic check_status(input logic [3:0] expected, input string what);
+    reg_expect(REG_STATUS, {28'b0, expected}, what);
     check_irq_level(expected, what);
   endtask
 
@@ -1278,12 +1320,12 @@ module gavotte_tb;
     logic [31:0] value;
     logic [1:0]  resp;
     bit          got;
-    logic [7:0]  unmapped[6] = '{8'h2C, 8'h30, 8'h40, 8'h80, 8'hC4, 8'hFC};
 
     reset_all();
     check_reset_values("after reset");
-    foreach (unmapped[i])
-      reg_expect(unmapped[i], '0, "unmapped address");
+    foreach (UNMAPPED[i])
+      reg_expect(UNMAPPED[i], '0, "unmapped address");
+    check_status(4'b1000, "ADDR_ERR after unmapped reads");
 
     // Access types and reserved bits
     reg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -1291,8 +1333,8 @@ module gavotte_tb;
     reg_write(REG_CONTROL, 32'hFFFF_FFFE);
     reg_expect(REG_CONTROL, 32'h0, "CONTROL cleared");
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE reserved bits");
-    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+    reg_expect(REG_IRQ_ENABLE, 32'hF, "IRQ_ENABLE reserved bits");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFF0);
     reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE cleared");
     reg_write(REG_NOISE_VAR, 32'hFFFF_FFFF);
     reg_expect(REG_NOISE_VAR, 32'hFFFF_FFFF, "NOISE_VAR all ones");
@@ -1304,8 +1346,10 @@ module gavotte_tb;
       if (addr != REG_CONTROL && addr != REG_NOISE_VAR && addr != REG_STATUS &&
           addr != REG_IRQ_ENABLE)
         reg_write(addr, 32'hFFFF_FFFF);
-    foreach (unmapped[i])
-      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (UNMAPPED[i])
+      reg_write(UNMAPPED[i], 32'hFFFF_FFFF);
+    check_status(4'b1000, "ADDR_ERR after unmapped writes");
+    reg_write(REG_STATUS, STATUS_ADDR_ERR);
     check_reset_values("after writes to read-only and unmapped addresses");
 
     // Byte strobes
@@ -1499,8 +1543,212 @@ module gavotte_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Test: unmapped addresses and ADDR_ERR
+  // ==========================================================================
+
+  task automatic test_unmapped();
+    logic [7:0]  write_address;
+    logic [7:0]  read_address;
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [3:0]  strobes;
+
+    reset_all();
+    reg_write(REG_NOISE_VAR, $urandom);
+    reg_write(REG_IRQ_ENABLE, 32'h6);
+    reg_write(REG_CONTROL, 32'h1);
+
+    // Listed addresses under every strobe pattern
+    foreach (UNMAPPED[i]) begin
+      reg_expect(UNMAPPED[i], '0, "unmapped read");
+      check_status(4'b1000, $sformatf("ADDR_ERR after a read of %h", UNMAPPED[i]));
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+      reg_write(UNMAPPED[i], $urandom, 4'b0000);
+      check_status(4'b1000, $sformatf("ADDR_ERR after a write of %h with no strobes", UNMAPPED[i]));
+      for (int pattern = 1; pattern < 16; pattern++) begin
+        reg_write(UNMAPPED[i], pattern % 3 == 0 ? 32'hFFFF_FFFF : $urandom, 4'(pattern));
+        reg_expect(UNMAPPED[i], '0, $sformatf("unmapped read after a write with WSTRB %b", 4'(pattern)));
+      end
+      check_mapped_registers(32'h1, 4'b1000, $sformatf("after requests to %h", UNMAPPED[i]));
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    end
+
+    // Random draw
+    for (int i = 0; i < 64; i++) begin
+      address = random_unmapped();
+      if ($urandom_range(1))
+        reg_write(address, $urandom, 4'($urandom));
+      else
+        reg_expect(address, '0, "read of a random unmapped address");
+    end
+    check_mapped_registers(32'h1, 4'b1000, "after random unmapped requests");
+
+    // Mapped and unmapped requests in flight together
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] old_value = noise_shadow;
+      write_address = i % 2 ? REG_NOISE_VAR : random_unmapped();
+      read_address  = i % 2 ? random_unmapped() : REG_NOISE_VAR;
+      value   = $urandom;
+      strobes = 4'($urandom);
+      axil_align();
+      post_write(make_job(write_address, value, strobes, cycle + 1, $urandom_range(2),
+                          $urandom_range(2), $urandom_range(2)));
+      post_read(make_job(read_address, 0, 0, cycle + 1, $urandom_range(3), 0, $urandom_range(2)));
+      wait_write();
+      wait_read();
+      check(write_got && write_resp === expected_resp(write_address),
+            $sformatf("write of %h beside a read of %h: response %b", write_address, read_address,
+                      write_resp));
+      check(read_got && read_resp === expected_resp(read_address),
+            $sformatf("read of %h beside a write of %h: response %b", read_address, write_address,
+                      read_resp));
+      if (i % 2) begin
+        check(read_data === '0, $sformatf("unmapped read beside a write returns %h", read_data));
+        note_write(REG_NOISE_VAR, value, strobes);
+      end else begin
+        check(read_data === old_value,
+              $sformatf("NOISE_VAR reads %h beside an unmapped write, expected %h", read_data, old_value));
+      end
+    end
+    check_mapped_registers(32'h1, 4'b1000, "after mapped and unmapped requests together");
+    reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    reg_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // ADDR_ERR under STATUS strobes, and irq with and without its enable
+  task automatic test_addr_err();
+    reset_all();
+
+    // Write of 1 with each strobe pattern
+    for (int strobes = 0; strobes < 16; strobes++) begin
+      if (strobes % 2)
+        reg_expect(random_unmapped(), '0, "unmapped read");
+      else
+        reg_write(random_unmapped(), $urandom, 4'($urandom));
+      check_status(4'b1000, "ADDR_ERR set");
+      reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'(strobes));
+      check_status(strobes % 2 ? 4'b0000 : 4'b1000,
+                   $sformatf("STATUS write of ones with WSTRB %b", 4'(strobes)));
+    end
+    reg_write(random_unmapped(), 32'h0, 4'b0000);
+    reg_write(REG_STATUS, 32'h7);
+    check_status(4'b1000, "STATUS write of 1 to the other bits");
+    reg_write(REG_STATUS, 32'hFFFF_FFF7);
+    check_status(4'b1000, "STATUS write of 0 to ADDR_ERR");
+    reg_write(REG_STATUS, STATUS_ADDR_ERR, 4'b0001);
+    check_status(4'b0000, "ADDR_ERR cleared with byte 0 strobe alone");
+
+    // irq follows STATUS and IRQ_ENABLE
+    reg_expect(random_unmapped(), '0, "unmapped read");
+    for (int enables = 0; enables < 16; enables++) begin
+      reg_write(REG_IRQ_ENABLE, enables);
+      check_irq_level(4'b1000, "IRQ_ENABLE sweep with ADDR_ERR");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    check_status(4'b1000, "ADDR_ERR with its enable off");
+    reg_write(REG_IRQ_ENABLE, STATUS_ADDR_ERR, 4'b1110);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE bit 3 with byte 0 strobe low");
+    check_irq_level(4'b1000, "IRQ_ENABLE bit 3 with byte 0 strobe low");
+    reg_write(REG_IRQ_ENABLE, STATUS_ADDR_ERR, 4'b0001);
+    reg_expect(REG_IRQ_ENABLE, STATUS_ADDR_ERR, "IRQ_ENABLE bit 3 with byte 0 strobe");
+    check_status(4'b1000, "ADDR_ERR with its enable on");
+    reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    wait_irq(1'b0, 100, "ADDR_ERR cleared");
+    check_status(4'b0000, "ADDR_ERR cleared with its enable on");
+    reg_write(random_unmapped(), $urandom, 4'($urandom));
+    wait_irq(1'b1, 100, "ADDR_ERR set by an unmapped write");
+    reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    wait_irq(1'b0, 100, "ADDR_ERR cleared");
+    reg_expect(random_unmapped(), '0, "unmapped read");
+    wait_irq(1'b1, 100, "ADDR_ERR set by an unmapped read");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    check_status(4'b1000, "ADDR_ERR after its enable was cleared");
+    reg_write(REG_STATUS, STATUS_ADDR_ERR);
+  endtask
+
+  // An unmapped read against a STATUS write of 1 to ADDR_ERR, which is set
+  // beforehand. Both requests move in whole axil cycles, so the read steps by
+  // two core cycles around the write. A clear that acts first lowers irq for
+  // the cycles until the read acts, and one that acts in the same cycle
+  // leaves irq high throughout.
+  task automatic test_addr_err_race();
+    longint      reference;
+    int          set_offset;
+    int          clear_offset;
+    int          gap;
+    int          lead;
+    logic [31:0] data;
+
+    reset_all();
+    reg_write(REG_IRQ_ENABLE, STATUS_ADDR_ERR);
+
+    // Set alone, offsets counted from the start of the request
+    axil_align();
+    reference = cycle + 2;
+    post_read(make_job(random_unmapped(), 0, 0, reference));
+    wait_irq(1'b1, 200, "ADDR_ERR set by an unmapped read");
+    set_offset = int'(irq_rise - reference);
+    wait_read();
+
+    // Clear alone
+    wait_cycles(10);
+    axil_align();
+    reference = cycle + 2;
+    w1c_write_at(reference, STATUS_ADDR_ERR);
+    wait_irq(1'b0, 200, "ADDR_ERR cleared");
+    clear_offset = int'(irq_fall - reference);
+    gap = clear_offset - set_offset;
+    $display("BENCH ADDR_ERR set %0d, clear %0d cycles after the request starts", set_offset,
+             clear_offset);
+    check(gap % 2 == 0,
+          $sformatf("read and write act %0d core cycles apart, so the race cannot be placed", gap));
+
+    lead = gap < 0 ? 6 - gap : 6;
+    for (int delta = -4; delta <= 4; delta += 2) begin
+      reg_expect(random_unmapped(), '0, "unmapped read");
+      wait_irq(1'b1, 100, "ADDR_ERR set ahead of the race");
+      wait_cycles(10);
+      axil_align();
+      reference = cycle;
+      post_write(make_job(REG_STATUS, STATUS_ADDR_ERR, 4'hF, reference + lead));
+      post_read(make_job(random_unmapped(), 0, 0, reference + lead + gap + delta));
+      wait_write();
+      wait_read();
+      check(write_got && write_resp === RESP_OKAY, "STATUS write in the race");
+      check(read_got && read_resp === RESP_SLVERR && read_data === '0,
+            $sformatf("unmapped read in the race: %h, response %b", read_data, read_resp));
+      wait_cycles(20);
+
+      // irq edges place both requests
+      if (delta == 0)
+        check(irq_fall < reference && irq_rise < reference,
+              "irq moved with the clear and the unmapped read in one cycle");
+      else
+        check(irq_fall == reference + lead + clear_offset,
+              $sformatf("read %0d cycles after the clear: irq fell %0d cycles late", delta,
+                        irq_fall - (reference + lead + clear_offset)));
+      if (delta > 0)
+        check(irq_rise == reference + lead + clear_offset + delta,
+              $sformatf("read %0d cycles after the clear: irq rose %0d cycles late", delta,
+                        irq_rise - (reference + lead + clear_offset + delta)));
+      else if (delta < 0)
+        check(irq_rise < reference, $sformatf("read %0d cycles after the clear: irq rose", delta));
+
+      reg_read(REG_STATUS, data);
+      check(data === (delta >= 0 ? STATUS_ADDR_ERR : 32'h0),
+            $sformatf("unmapped read %0d cycles after the clear of ADDR_ERR: STATUS %h", delta, data));
+      check_irq_level(data[3:0], "ADDR_ERR race");
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_axil();
     test_register_map();
+    test_unmapped();
+    test_addr_err();
+    test_addr_err_race();
     test_drop_race();
     test_status_race();
   endtask
@@ -1635,8 +1883,70 @@ module gavotte_tb;
     end
   endtask
 
+  // Unmapped requests around a core reset: SLVERR once, and ADDR_ERR only
+  // from a request taken after the release
+  task automatic test_core_reset_unmapped();
+    logic [31:0] data;
+    longint      assert_at;
+    bit          taken_after;
+
+    // Both bit 3 fields cleared
+    reset_all();
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    reg_expect(random_unmapped(), '0, "unmapped read");
+    wait_irq(1'b1, 100, "ADDR_ERR set before the core reset");
+    core_reset(CORE_RESET_MIN);
+    wait_cycles(10);
+    check(irq === 1'b0, "irq after a core reset with ADDR_ERR set");
+    check_core_cleared("after a core reset with ADDR_ERR set");
+
+    // Requests in every core cycle around the reset
+    for (int offset = -2; offset <= CORE_RESET_MIN + 4; offset++) begin
+      axil_align();
+      assert_at = cycle + 4;
+      post_write(make_job(random_unmapped(), $urandom, 4'($urandom), assert_at + offset));
+      post_read(make_job(random_unmapped(), 0, 0, assert_at + offset));
+      wait_until_cycle(assert_at);
+      core_rst_n <= 1'b0;
+      repeat (CORE_RESET_MIN) @(negedge core_clk);
+      core_rst_n <= 1'b1;
+      wait_cycles(2);
+      wait_write();
+      wait_read();
+      check(write_got && read_got, $sformatf("offset %0d: an unmapped request got no response", offset));
+      check(write_resp === RESP_SLVERR, $sformatf("offset %0d: unmapped write answered %b", offset,
+                                                  write_resp));
+      check(read_resp === RESP_SLVERR && read_data === '0,
+            $sformatf("offset %0d: unmapped read answered %b with %h", offset, read_resp, read_data));
+      taken_after = (aw_cycle > w_cycle ? aw_cycle : w_cycle) >= core_release_cycle ||
+                    ar_cycle >= core_release_cycle;
+      wait_cycles(10);
+      reg_read(REG_STATUS, data);
+      check(data === (taken_after ? STATUS_ADDR_ERR : 32'h0),
+            $sformatf("offset %0d: STATUS %h after unmapped requests %s the reset", offset, data,
+                      taken_after ? "after" : "before"));
+      if (taken_after)
+        reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    end
+
+    // Unmapped requests, then a core reset: none is repeated
+    for (int count = 1; count <= 4; count++) begin
+      reset_all();
+      for (int i = 0; i < count; i++)
+        reg_write(random_unmapped(), $urandom, 4'($urandom));
+      for (int i = 0; i < count; i++)
+        reg_expect(random_unmapped(), '0, "unmapped read before the reset");
+      core_reset(CORE_RESET_MIN);
+      wait_cycles(20);
+      reg_expect(REG_STATUS, '0,
+                 $sformatf("STATUS after %0d unmapped request pairs and a core reset", count));
+      reg_expect(REG_STATUS, '0, "STATUS read again");
+    end
+  endtask
+
   task automatic test_core_reset();
     test_core_reset_requests();
+    test_core_reset_unmapped();
     test_core_reset_input();
     test_core_reset_output();
   endtask
@@ -1755,6 +2065,115 @@ module gavotte_tb;
     // The bundle crossed every bus reset
     wait_outputs(1, bundle_timeout, "bundle across bus resets");
     reg_expect(REG_BUNDLE_COUNT, 1, "BUNDLE_COUNT over bus resets");
+    test_axil_reset_unmapped();
+  endtask
+
+  // Unmapped requests around a bus reset: ADDR_ERR and its enable are kept,
+  // and an abandoned request is not answered
+  task automatic test_axil_reset_unmapped();
+    logic [31:0] data;
+    axil_job_t   job;
+    longint      base;
+    bit          answered;
+    bit          taken;
+    int          answered_count = 0;
+
+    reg_write(REG_STATUS, 32'hF);
+    reg_write(REG_IRQ_ENABLE, 32'hD);
+
+    // Bit 3 of STATUS and IRQ_ENABLE kept
+    reg_expect(random_unmapped(), '0, "unmapped read before the bus reset");
+    wait_irq(1'b1, 100, "ADDR_ERR set before the bus reset");
+    axil_reset(AXIL_RESET_MIN);
+    wait_cycles(20);
+    check(irq === 1'b1, "irq from ADDR_ERR over a bus reset");
+    reg_expect(REG_STATUS, STATUS_ADDR_ERR, "ADDR_ERR kept over a bus reset");
+    reg_expect(REG_IRQ_ENABLE, 32'hD, "IRQ_ENABLE bit 3 kept over a bus reset");
+
+    // Odd and even request counts: a repeated unmapped read would set
+    // ADDR_ERR, a repeated write of 1 would clear it
+    for (int count = 1; count <= 2; count++) begin
+      for (int i = 0; i < count; i++) begin
+        reg_write(random_unmapped(), $urandom, 4'($urandom));
+        reg_expect(random_unmapped(), '0, "unmapped read");
+      end
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+      axil_reset(AXIL_RESET_MIN);
+      wait_cycles(30);
+      reg_expect(REG_STATUS, '0,
+                 $sformatf("ADDR_ERR after %0d unmapped read and write pairs, a clear and a bus reset",
+                           count));
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+      reg_expect(random_unmapped(), '0, "unmapped read");
+      axil_reset(AXIL_RESET_MIN);
+      wait_cycles(30);
+      reg_expect(REG_STATUS, STATUS_ADDR_ERR,
+                 $sformatf("ADDR_ERR after %0d clears, an unmapped read and a bus reset", count + 1));
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    end
+
+    // Bus reset against unmapped requests at each axil cycle around it
+    for (int offset = -2; offset <= 6; offset++) begin
+      axil_align();
+      base = cycle;
+      post_write(make_job(random_unmapped(), $urandom, 4'($urandom), base + 2 * (4 + offset), 0, 0,
+                          1));
+      post_read(make_job(random_unmapped(), 0, 0, base + 2 * (4 + offset), 0, 0, 1));
+      wait_until_cycle(base + 6);
+      axil_reset(AXIL_RESET_MIN);
+      wait_write();
+      wait_read();
+      if (write_got)
+        check(write_resp === RESP_SLVERR, "unmapped write response around a bus reset");
+      if (read_got)
+        check(read_resp === RESP_SLVERR && read_data === '0,
+              $sformatf("unmapped read around a bus reset returns %h", read_data));
+      answered = write_got || read_got;
+      taken    = write_taken || read_taken;
+      wait_cycles(20);
+      reg_read(REG_STATUS, data);
+      if (answered)
+        check(data === STATUS_ADDR_ERR,
+              $sformatf("offset %0d: STATUS %h after an answered unmapped request", offset, data));
+      else if (!taken)
+        check(data === '0, $sformatf("offset %0d: STATUS %h after requests never taken", offset, data));
+      else
+        check(data === '0 || data === STATUS_ADDR_ERR,
+              $sformatf("offset %0d: STATUS %h after abandoned unmapped requests", offset, data));
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+      reg_expect(REG_IRQ_ENABLE, 32'hD, "IRQ_ENABLE over bus resets");
+    end
+
+    // Bus reset in each bus cycle after unmapped requests are taken. A
+    // response seen before the reset shows that the request acted.
+    for (int lag = 0; lag <= 6; lag++) begin
+      job = make_job(random_unmapped());
+      job.leave_response = 1'b1;
+      post_read(job);
+      job = make_job(random_unmapped(), $urandom, 4'($urandom));
+      job.leave_response = 1'b1;
+      post_write(job);
+      wait_write();
+      wait_read();
+      check(write_taken && read_taken, $sformatf("lag %0d: unmapped request not taken", lag));
+      repeat (lag) axil_align();
+      answered = s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1;
+      answered_count += answered;
+      axil_reset(AXIL_RESET_MIN);
+      wait_cycles(20);
+      check(s_axil_bvalid === 1'b0 && s_axil_rvalid === 1'b0,
+            $sformatf("lag %0d: response after the bus reset", lag));
+      reg_read(REG_STATUS, data);
+      if (answered)
+        check(data === STATUS_ADDR_ERR,
+              $sformatf("lag %0d: STATUS %h after an answered request", lag, data));
+      else
+        check(data === '0 || data === STATUS_ADDR_ERR, $sformatf("lag %0d: STATUS %h", lag, data));
+      reg_write(REG_STATUS, STATUS_ADDR_ERR);
+    end
+    check(answered_count > 0, "no unmapped request answered before a bus reset");
+    reg_expect(REG_IRQ_ENABLE, 32'hD, "IRQ_ENABLE over bus resets");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
   // ==========================================================================
@@ -2048,6 +2467,8 @@ module gavotte_tb;
     aw_cycle        = 0;
     w_cycle         = 0;
     ar_cycle        = 0;
+    aw_address      = '0;
+    ar_address      = '0;
     axil_requests   = 0;
     ie_settled      = 0;
     irq_previous    = 1'b0;
