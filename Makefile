@@ -214,6 +214,7 @@ versions:
 
 # The recovery's folders come first, since the hand-off is made from them.
 include eco/eco.mk
+include eco/goal_reference.mk
 include eco/metal.mk
 include flow/handoff.mk
 include eco/trial/trial.mk
@@ -293,14 +294,18 @@ release:
 	@$(call signoff_runs,$(SIGNOFF_RECOVERED),$(RELEASE_OUT),--release)
 
 # The project's own checks: flat timing of the release's pair of levels,
-# the base layouts against release 1.2, floorplan, Vt, unknown values and
-# scan shift through every chain of each level's placed and final layout.
+# the base layouts against release 1.2, the leakage goals' references,
+# floorplan, Vt, unknown values and scan shift through every chain of each
+# level's placed and final layout.
 project-checks:
 	@status=0; \
 	$(MAKE) flat-timing FLAT_TOP=gavotte_metal FLAT_TILE=gavotte_tile_recovered FLAT_TAG=_metal || status=1; \
 	$(MAKE) test-flat-timing FLAT_TOP=gavotte_metal FLAT_TILE=gavotte_tile_recovered || status=1; \
 	$(MAKE) check-base || status=1; \
 	$(MAKE) case-check-base || status=1; \
+	$(MAKE) check-goal-reference || status=1; \
+	$(MAKE) case-goal-reference-stale || status=1; \
+	$(MAKE) case-goal-reference-unreadable || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) xcheck || status=1; \

@@ -60,11 +60,13 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # ---------------------------------------------------------------- goals
-# The closed tile leaked 0.0491 mW on the workload at TT (run r05). The
-# recovery must at least halve that.
+# The closed tile leaks 0.0503 mW on the workload at TT (release 1.2, run
+# r17). The recovery must at least halve that. The figure is that of the
+# closed tile of the same build, which [frozen] names, and make
+# check-goal-reference compares it with that tile's own sign-off.
 [[goal]]
 figure = "leakage_share_of_closed"
-value  = "leakage_power_mw / 0.0491"
+value  = "leakage_power_mw / 0.0503"
 max    = 0.5
 
 # The tile keeps the 5 ps of setup slack that its recovery keeps in hand
