@@ -20,8 +20,8 @@ endif
 
 # Both levels are laid out from release 1.2's RTL, the base of the metal-only
 # change of release 1.3: rtl/ with eco/addr_err.patch taken back out. The
-# stages are hashed on that RTL under its names in rtl/, so a build of
-# release 1.2 stays valid.
+# synthesis is hashed on that RTL's content under its names in rtl/, so the
+# folder of the copy does not enter the hash.
 BASE_RTL := $(BUILD_ROOT)/base_rtl
 ifeq ($(DEV),1)
 BASE_RTL_FILES := $(RTL_FILES)
@@ -40,6 +40,9 @@ TOP_DENSITY   ?= 0.62
 TOP_SPINE     ?=
 
 export FLOW_HOME THREADS
+
+# Every layout script sources these.
+FLOW_LIB := flow/lib.tcl tools/hooks/router_steps.tcl
 
 # ---------------------------------------------------------------- content hashes
 # A stage runs again only when the content of its inputs or settings changes.
@@ -103,33 +106,33 @@ $(TILE)/synth.v: $(TILE)/synth.hash
 	$(call timed,$(TILE),synth,$(call synthesize,gavotte_tile,$(TILE),constraints/gavotte_tile_func.sdc,$(BASE_RTL_FILES)))
 	$(call timed,$(TILE),synth_counts,$(TILE_ENV) $(call layout,flow/synth_counts.tcl))
 
-$(eval $(call hashed,$(TILE)/floorplan.hash,$(TILE)/synth.v $(TILE_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte_tile/floorplan.tcl flow/gavotte_tile/setup.tcl flow/gavotte_tile/eco.tcl),$(TILE_ASPECT)))
+$(eval $(call hashed,$(TILE)/floorplan.hash,$(TILE)/synth.v $(TILE_SDC) $(FLOW_LIB) flow/scan_swap.tcl $(wildcard flow/gavotte_tile/floorplan.tcl flow/gavotte_tile/setup.tcl flow/gavotte_tile/eco.tcl),$(TILE_ASPECT)))
 $(TILE)/floorplan.odb: $(TILE)/floorplan.hash
 	$(call timed,$(TILE),floorplan,$(TILE_ENV) $(call layout,flow/gavotte_tile/floorplan.tcl))
 
-$(eval $(call hashed,$(TILE)/place.hash,$(TILE)/floorplan.odb flow/gavotte_tile/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,$(TILE_DENSITY)))
+$(eval $(call hashed,$(TILE)/place.hash,$(TILE)/floorplan.odb $(FLOW_LIB) flow/gavotte_tile/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,$(TILE_DENSITY)))
 $(TILE)/placed.odb: $(TILE)/place.hash
 	$(call timed,$(TILE),place,$(TILE_ENV) $(call layout,flow/gavotte_tile/place.tcl))
 
 $(TILE)/floorplan_sizes.txt: $(TILE)/floorplan.odb ;
 $(TILE)/scan_chains.txt: $(TILE)/placed.odb ;
 
-$(eval $(call hashed,$(TILE)/clock.hash,$(TILE)/placed.odb flow/gavotte_tile/clock.tcl))
+$(eval $(call hashed,$(TILE)/clock.hash,$(TILE)/placed.odb $(FLOW_LIB) flow/gavotte_tile/clock.tcl))
 $(TILE)/clock.odb: $(TILE)/clock.hash
 	$(call timed,$(TILE),clock,$(TILE_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte_tile/clock.tcl))
 
-$(eval $(call hashed,$(TILE)/route.hash,$(TILE)/clock.odb flow/gavotte_tile/route.tcl))
+$(eval $(call hashed,$(TILE)/route.hash,$(TILE)/clock.odb $(FLOW_LIB) flow/gavotte_tile/route.tcl))
 $(TILE)/final.odb: $(TILE)/route.hash
 	$(call timed,$(TILE),route,$(TILE_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte_tile/route.tcl))
 
 # Each corner's view comes from a session with that corner alone.
-$(eval $(call hashed,$(TILE)/views.hash,$(TILE)/final.odb flow/gavotte_tile/views.tcl))
+$(eval $(call hashed,$(TILE)/views.hash,$(TILE)/final.odb $(FLOW_LIB) flow/gavotte_tile/views.tcl))
 $(TILE_VIEW_FILES) $(TILE_TT_VIEW) &: $(TILE)/views.hash
 	$(call timed,$(TILE),views_ss,$(TILE_ENV) CORNERS=slow $(call layout,flow/gavotte_tile/views.tcl))
 	$(call timed,$(TILE),views_ff,$(TILE_ENV) CORNERS=fast $(call layout,flow/gavotte_tile/views.tcl))
 	$(call timed,$(TILE),views_tt,$(TILE_ENV) CORNERS=typical $(call layout,flow/gavotte_tile/views.tcl))
 
-$(eval $(call hashed,$(TILE)/gds.hash,$(TILE)/final.odb flow/gds.tcl))
+$(eval $(call hashed,$(TILE)/gds.hash,$(TILE)/final.odb $(FLOW_LIB) flow/gds.tcl))
 $(TILE)/final.gds: $(TILE)/gds.hash
 	$(call timed,$(TILE),gds,$(TILE_ENV) $(call layout,flow/gds.tcl))
 
@@ -146,24 +149,24 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 $(TOP)/synth_counts.txt: $(TOP)/synth.v $(TILE_VIEW_FILES)
 	$(call timed,$(TOP),synth_counts,$(TOP_ENV) $(call layout,flow/synth_counts.tcl))
 
-$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE_VIEW_FILES) $(TILE)/floorplan_sizes.txt $(TOP_SDC) flow/lib.tcl flow/scan_swap.tcl $(wildcard flow/gavotte/floorplan.tcl flow/gavotte/setup.tcl flow/gavotte/eco.tcl tools/hooks/gavotte_*.tcl),$(TOP_SPINE)))
+$(eval $(call hashed,$(TOP)/floorplan.hash,$(TOP)/synth.v $(TOP)/synth_counts.txt $(TILE_VIEW_FILES) $(TILE)/floorplan_sizes.txt $(TOP_SDC) $(FLOW_LIB) flow/scan_swap.tcl $(wildcard flow/gavotte/floorplan.tcl flow/gavotte/setup.tcl flow/gavotte/eco.tcl tools/hooks/gavotte_*.tcl),$(TOP_SPINE)))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
 	$(call timed,$(TOP),floorplan,$(TOP_ENV) $(call layout,flow/gavotte/floorplan.tcl))
 
-$(eval $(call hashed,$(TOP)/place.hash,$(TOP)/floorplan.odb $(TILE)/scan_chains.txt flow/gavotte/place.tcl flow/gavotte/bcast_chains.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,$(TOP_DENSITY)))
+$(eval $(call hashed,$(TOP)/place.hash,$(TOP)/floorplan.odb $(TILE)/scan_chains.txt $(FLOW_LIB) flow/gavotte/place.tcl flow/gavotte/bcast_chains.tcl flow/scan_stitch.tcl flow/spare_cells.tcl,$(TOP_DENSITY)))
 $(TOP)/placed.odb: $(TOP)/place.hash
 	$(call timed,$(TOP),place,$(TOP_ENV) $(call layout,flow/gavotte/place.tcl))
 
-$(eval $(call hashed,$(TOP)/clock.hash,$(TOP)/placed.odb flow/gavotte/clock.tcl $(wildcard tools/hooks/gavotte_*.tcl)))
+$(eval $(call hashed,$(TOP)/clock.hash,$(TOP)/placed.odb $(FLOW_LIB) flow/gavotte/clock.tcl $(wildcard tools/hooks/gavotte_*.tcl)))
 $(TOP)/clock.odb: $(TOP)/clock.hash
 	$(call timed,$(TOP),clock,$(TOP_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte/clock.tcl))
 
-$(eval $(call hashed,$(TOP)/route.hash,$(TOP)/clock.odb flow/gavotte/route.tcl $(wildcard tools/hooks/gavotte_*.tcl)))
+$(eval $(call hashed,$(TOP)/route.hash,$(TOP)/clock.odb $(FLOW_LIB) flow/gavotte/route.tcl $(wildcard tools/hooks/gavotte_*.tcl)))
 $(TOP)/final.odb: $(TOP)/route.hash
 	$(call timed,$(TOP),route,$(TOP_ENV) $(BOTH_CORNERS) $(call layout,flow/gavotte/route.tcl))
 
 # The top is streamed with empty tile cells, which the tile's GDS then fills.
-$(eval $(call hashed,$(TOP)/gds.hash,$(TOP)/final.odb $(TILE)/final.gds flow/gds.tcl scripts/merge_gds.py))
+$(eval $(call hashed,$(TOP)/gds.hash,$(TOP)/final.odb $(TILE)/final.gds $(FLOW_LIB) flow/gds.tcl scripts/merge_gds.py))
 $(TOP)/final.gds: $(TOP)/gds.hash
 	$(call timed,$(TOP),gds,$(TOP_ENV) $(call layout,flow/gds.tcl))
 	$(call timed,$(TOP),gds_merge,klayout -zz -rd top_gds=$(TOP)/streamed.gds -rd block_gds=$(TILE)/final.gds \

@@ -712,9 +712,9 @@ database exactly. Once the fix is in rtl/, the base is rebuilt from the
 release's RTL recovered from rtl/: make copies rtl/ to build/base_rtl,
 applies the fix's patch (eco/addr_err.patch for release 1.3) in reverse,
 and checks every file against the release's sums (eco/release_1.2.sha256).
-Both levels are synthesized from that copy, and their stages keep the hashes
-of the release's build, because each stage is hashed on the files' content
-under their names in rtl/. make check-base compares the rebuilt routed DEF
+Both levels are synthesized from that copy, which is hashed on the files'
+content under their names in rtl/, so the copy's folder does not enter the
+stages' hashes. make check-base compares the rebuilt routed DEF
 and GDS of all four base databases with the release's sums, byte for byte.
 The changed RTL in rtl/ is synthesized again for the equivalence checks.
 

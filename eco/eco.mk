@@ -36,32 +36,32 @@ RECOVER_TILE_VIEW_FILES := $(RECOVER_TILE)/views/gavotte_tile.lef $(RECOVER_TILE
 RECOVER_TILE_TT_VIEW    := $(RECOVER_TILE)/views/gavotte_tile_tt.lib
 
 # ---------------------------------------------------------------- tile
-$(eval $(call hashed,$(RECOVER_TILE)/recover.hash,$(RECOVER_TILE_FROM)/final.odb $(TILE_SDC) flow/lib.tcl eco/recover.tcl,$(TILE_SETUP_MARGIN) $(HOLD_MARGIN) keep_port_paths))
+$(eval $(call hashed,$(RECOVER_TILE)/recover.hash,$(RECOVER_TILE_FROM)/final.odb $(TILE_SDC) $(FLOW_LIB) eco/recover.tcl,$(TILE_SETUP_MARGIN) $(HOLD_MARGIN) keep_port_paths))
 $(RECOVER_TILE)/final.odb: $(RECOVER_TILE)/recover.hash
 	$(call timed,$(RECOVER_TILE),recover,$(RECOVER_TILE_ENV) RECOVER_FROM=$(RECOVER_TILE_FROM)/final.odb \
 	  $(BOTH_CORNERS) $(call layout,eco/recover.tcl))
 $(RECOVER_TILE)/final.def: $(RECOVER_TILE)/final.odb ;
 
 # Each corner's view comes from a session with that corner alone.
-$(eval $(call hashed,$(RECOVER_TILE)/views.hash,$(RECOVER_TILE)/final.odb flow/gavotte_tile/views.tcl))
+$(eval $(call hashed,$(RECOVER_TILE)/views.hash,$(RECOVER_TILE)/final.odb $(FLOW_LIB) flow/gavotte_tile/views.tcl))
 $(RECOVER_TILE_VIEW_FILES) $(RECOVER_TILE_TT_VIEW) &: $(RECOVER_TILE)/views.hash
 	$(call timed,$(RECOVER_TILE),views_ss,$(RECOVER_TILE_ENV) CORNERS=slow $(call layout,flow/gavotte_tile/views.tcl))
 	$(call timed,$(RECOVER_TILE),views_ff,$(RECOVER_TILE_ENV) CORNERS=fast $(call layout,flow/gavotte_tile/views.tcl))
 	$(call timed,$(RECOVER_TILE),views_tt,$(RECOVER_TILE_ENV) CORNERS=typical $(call layout,flow/gavotte_tile/views.tcl))
 
-$(eval $(call hashed,$(RECOVER_TILE)/gds.hash,$(RECOVER_TILE)/final.odb flow/gds.tcl))
+$(eval $(call hashed,$(RECOVER_TILE)/gds.hash,$(RECOVER_TILE)/final.odb $(FLOW_LIB) flow/gds.tcl))
 $(RECOVER_TILE)/final.gds: $(RECOVER_TILE)/gds.hash
 	$(call timed,$(RECOVER_TILE),gds,$(RECOVER_TILE_ENV) $(call layout,flow/gds.tcl))
 
 # ---------------------------------------------------------------- top
 # The top is timed with the recovered tile's views and merged with its GDS.
-$(eval $(call hashed,$(RECOVER_TOP)/recover.hash,$(RECOVER_TOP_FROM)/final.odb $(RECOVER_TILE_VIEW_FILES) $(TOP_SDC) flow/lib.tcl eco/recover.tcl,$(TOP_SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call hashed,$(RECOVER_TOP)/recover.hash,$(RECOVER_TOP_FROM)/final.odb $(RECOVER_TILE_VIEW_FILES) $(TOP_SDC) $(FLOW_LIB) eco/recover.tcl,$(TOP_SETUP_MARGIN) $(HOLD_MARGIN)))
 $(RECOVER_TOP)/final.odb: $(RECOVER_TOP)/recover.hash
 	$(call timed,$(RECOVER_TOP),recover,$(RECOVER_TOP_ENV) RECOVER_FROM=$(RECOVER_TOP_FROM)/final.odb \
 	  $(BOTH_CORNERS) $(call layout,eco/recover.tcl))
 $(RECOVER_TOP)/final.def: $(RECOVER_TOP)/final.odb ;
 
-$(eval $(call hashed,$(RECOVER_TOP)/gds.hash,$(RECOVER_TOP)/final.odb $(RECOVER_TILE)/final.gds flow/gds.tcl scripts/merge_gds.py))
+$(eval $(call hashed,$(RECOVER_TOP)/gds.hash,$(RECOVER_TOP)/final.odb $(RECOVER_TILE)/final.gds $(FLOW_LIB) flow/gds.tcl scripts/merge_gds.py))
 $(RECOVER_TOP)/final.gds: $(RECOVER_TOP)/gds.hash
 	$(call timed,$(RECOVER_TOP),gds,$(RECOVER_TOP_ENV) $(call layout,flow/gds.tcl))
 	$(call timed,$(RECOVER_TOP),gds_merge,klayout -zz -rd top_gds=$(RECOVER_TOP)/streamed.gds \

@@ -22,14 +22,14 @@ $(METAL)/synth/synth.v: $(METAL)/synth/synth.hash
 
 # ---------------------------------------------------------------- change
 $(eval $(call hashed,$(METAL)/eco.hash,$(RECOVER_TOP)/final.odb $(RECOVER_TILE_VIEW_FILES) $(TOP_SDC) \
-  flow/lib.tcl eco/metal_eco.tcl $(METAL_CHANGE),$(METAL_REACH)))
+  $(FLOW_LIB) eco/metal_eco.tcl $(METAL_CHANGE),$(METAL_REACH)))
 $(METAL)/final.odb: $(METAL)/eco.hash
 	$(call timed,$(METAL),eco,$(METAL_ENV) ECO_FROM=$(RECOVER_TOP)/final.odb ECO_CHANGE=$(METAL_CHANGE) \
 	  $(BOTH_CORNERS) $(call layout,eco/metal_eco.tcl))
 $(METAL)/final.def $(METAL)/final.v: $(METAL)/final.odb ;
 
 # The top is streamed with empty tile cells, which the recovered tile's GDS then fills.
-$(eval $(call hashed,$(METAL)/gds.hash,$(METAL)/final.odb $(RECOVER_TILE)/final.gds flow/gds.tcl scripts/merge_gds.py))
+$(eval $(call hashed,$(METAL)/gds.hash,$(METAL)/final.odb $(RECOVER_TILE)/final.gds $(FLOW_LIB) flow/gds.tcl scripts/merge_gds.py))
 $(METAL)/final.gds: $(METAL)/gds.hash
 	$(call timed,$(METAL),gds,$(METAL_ENV) $(call layout,flow/gds.tcl))
 	$(call timed,$(METAL),gds_merge,klayout -zz -rd top_gds=$(METAL)/streamed.gds \

@@ -277,7 +277,7 @@ proc through_slacks {} {
 }
 
 read_constraints_after_tree
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 set_case_analysis 0 [get_ports scan_en]
 report_stage eco_before
 set through_before [through_slacks]
@@ -363,10 +363,10 @@ global_route -end_incremental
 # ---------------------------------------------------------------- detailed route
 # Antennas are cured by metal bridges alone: a diode or repeater would be a
 # new cell in the base layers.
-detailed_route -output_drc $build/route_drc.rpt -verbose 1 -bridge_antennas
-set markers [finish_route]
+route_with_antenna_bridges -output_drc $build/route_drc.rpt -verbose 1
+set markers [finish_detailed_route]
 set antennas [check_antennas -report_file $build/final_antenna.rpt]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 
 set cells_after [base_layers]
 if {$cells_after ne $cells_before} {
@@ -379,7 +379,7 @@ write_db      $build/final.odb
 write_def     $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 set_case_analysis 0 [get_ports scan_en]
 report_stage final
 set through_after [through_slacks]

@@ -20,7 +20,7 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty [corner_libraries slow]
 define_scene shift_fast -mode shift -liberty [corner_libraries fast]
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 
 set ::clock_tree_built 1
 proc read_mode {mode} {
@@ -76,7 +76,7 @@ proc drives_clock {inst} {
 # the clock, so that a flop's D and Q both count.
 proc timed_pins {inst} {
   set pins {}
-  foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst]] {
+  foreach pin [get_pins -of_objects [timing_instance $inst]] {
     if {![get_property $pin is_clock]} { lappend pins $pin }
   }
   return $pins

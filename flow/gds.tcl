@@ -9,5 +9,5 @@ open_stage final
 # Standard cells go in as references to the kit's layouts. The SRAMs have no
 # layout in the kit, and the tiles are merged in afterwards from their own GDS.
 set cells [lmap vt {R L SL} { string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cells -allow_empty {^(fakeram_256x128|gavotte_tile)$} \
+stream_gds $platform/KLayout/asap7.lyt $cells {^(fakeram_256x128|gavotte_tile)$} \
   $build/[expr {$::env(LEVEL) eq "gavotte" ? "streamed" : "final"}].gds

@@ -11,7 +11,7 @@ HANDOFF_TOP  ?= $(METAL)
 
 HANDOFF      := $(BUILD_ROOT)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
-HANDOFF_FLOW := flow/handoff.tcl flow/lib.tcl
+HANDOFF_FLOW := flow/handoff.tcl $(FLOW_LIB)
 HANDOFF_KIT  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The top is timed on the tile's own hand-off Liberty, and the SRAM on the

@@ -15,7 +15,7 @@ file mkdir $handoff $work
 
 # ---------------------------------------------------------------- parasitics
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 
 # ---------------------------------------------------------------- constraints of a mode

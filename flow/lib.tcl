@@ -72,6 +72,10 @@ proc run_hook {name} {
   if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
+# Steps that only the router has stand behind the procs of router_steps.tcl,
+# which every layout script loads.
+run_hook router_steps
+
 # ---------------------------------------------------------------- timing setup
 # The flow times with scan_en free, so that its net gets a buffer tree and the
 # shift paths are repaired too. The modes' own SDC files hold it by case analysis.
@@ -239,7 +243,7 @@ proc gate_detailed_route {name} {
     foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] { incr overflow $tracks }
     close $channel
   }
-  set routable [check_routability -report_file $build/${name}_routability.rpt]
+  set routable [global_routes_routable $build/${name}_routability.rpt]
   set summary [open $build/${name}_summary.txt a]
   puts $summary [format "%-22s %10d" overflow_adjusted $overflow]
   puts $summary [format "%-22s %10s" routable [expr {$routable ? "yes" : "no"}]]
@@ -258,16 +262,15 @@ proc gate_detailed_route {name} {
 # count of the markers that are left.
 proc finish_routed_stage {name hold_margin {setup_margin 0}} {
   global build platform
-  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -repair_args -skip_vt_swap \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-  set markers [finish_route]
+  repair_timing_routed $setup_margin $hold_margin $platform/rcx_patterns.rules
+  set markers [finish_detailed_route]
   global_connect
   check_supplies
   set antennas [check_antennas -report_file $build/${name}_antenna.rpt]
-  set wiring [check_wiring]
+  set wiring [count_wiring_faults]
   save_stage $name
 
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_timing_parasitics $platform/rcx_patterns.rules
   set_case_analysis 0 [get_ports scan_en]
   report_stage $name
   set summary [open $build/${name}_summary.txt a]

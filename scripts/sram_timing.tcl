@@ -18,7 +18,7 @@ read_sdc constraints/gavotte_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {$::env(STAGE) eq "final"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_timing_parasitics $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -8,7 +8,7 @@ if {$corners ne "typical"} { error "leakage is reported at the typical corner al
 read_views 0
 read_db $::env(VT_DB)
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_timing_parasitics $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

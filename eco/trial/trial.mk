@@ -58,7 +58,7 @@ $(ECO_TRIAL)/design.json: eco/trial/design.json
 ECO_ENV = LEVEL=gavotte SDC=constraints/gavotte_func.sdc TILE_VIEWS=$(ECO_SNAPSHOT)/tile \
           THREADS=$(ECO_THREADS) ECO_REACH=$(ECO_REACH) ECO_FROM=$(ECO_SNAPSHOT)/final.odb
 
-$(ECO_CHANGED)/final.odb: $(ECO_SNAPSHOT_FILES) eco/metal_eco.tcl eco/trial/read_back_inverted.change flow/lib.tcl
+$(ECO_CHANGED)/final.odb: $(ECO_SNAPSHOT_FILES) eco/metal_eco.tcl eco/trial/read_back_inverted.change $(FLOW_LIB)
 	@mkdir -p $(@D)
 	$(call timed,$(@D),eco,$(ECO_ENV) $(BOTH_CORNERS) BUILD=$(@D) ECO_CHANGE=eco/trial/read_back_inverted.change \
 	  $(call layout,eco/metal_eco.tcl))

@@ -12,10 +12,9 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- tree
 # One tree from the core_clk pin in the middle of the spine edge. The skew
-# bound keeps the port registers within reach of the top's balancing.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 25
+# bound of 25 ps keeps the port registers within reach of the top's balancing.
+build_clock_tree 25 -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 detailed_placement
 
 # ---------------------------------------------------------------- timing behind the tree

@@ -31,7 +31,7 @@ if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$source_stage eq "final"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_timing_parasitics $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
