@@ -14,10 +14,16 @@ if {$::env(LEVEL) eq "gavotte"} {
 read_def $::env(PICTURE_DEF)
 
 # The picture needs its area given, since an offscreen view has no size.
+# PICTURE_AREA (x0 y0 x1 y1 in um) draws a part of the die, and
+# PICTURE_NETS highlights the nets whose names match a pattern.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} { set area $::env(PICTURE_AREA) }
 file mkdir [file dirname $::env(PICTURE_PNG)]
 gui::fit
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  select -type Net -name $::env(PICTURE_NETS) -highlight 0
+}
 save_image -area $area -width 1600 $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} { puts "no picture written"; exit 1 }
 exit
