@@ -275,9 +275,11 @@ SIGNOFF_TOPS      := gavotte_metal
 SIGNOFF_RECOVERED := gavotte_tile_recovered gavotte_metal
 SIGNOFF_FLAGS     ?=
 SIGNOFF_THREADS   ?= 7
-# $(call signoff_runs,CONFIGS,OUT,FLAGS): the runs side by side, each log beside its folder, and their verdicts
+# The release's top runs alone, so it takes both runs' threads.
+SIGNOFF_TOP_THREADS ?= 14
+# $(call signoff_runs,CONFIGS,OUT,FLAGS[,THREADS]): the runs side by side, each log beside its folder, and their verdicts
 signoff_runs = mkdir -p $(2); pids=; for config in $(1); do \
-	  signoff run signoff/$$config.toml --out $(2)/$$config -j $(SIGNOFF_THREADS) $(3) > $(2)/$$config.log 2>&1 & \
+	  signoff run signoff/$$config.toml --out $(2)/$$config -j $(or $(4),$(SIGNOFF_THREADS)) $(3) > $(2)/$$config.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(1); do grep -h "^SIGNOFF" $(2)/$$config.log || { echo "$$config: no verdict"; status=1; }; done; \
@@ -286,7 +288,7 @@ signoff_runs = mkdir -p $(2); pids=; for config in $(1); do \
 signoff-runs:
 	@status=0; \
 	( $(call signoff_runs,$(SIGNOFF_TILES),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) ) || status=1; \
-	( $(call signoff_runs,$(SIGNOFF_TOPS),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) ) || status=1; \
+	( $(call signoff_runs,$(SIGNOFF_TOPS),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),$(SIGNOFF_TOP_THREADS)) ) || status=1; \
 	exit $$status
 
 # The release bars on the recovered levels, after make signoff and a commit
