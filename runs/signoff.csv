@@ -50,7 +50,7 @@ gavotte_tile_recovered,die_area_um2,6333.47
 gavotte_tile_recovered,excepted_endpoints,0
 gavotte_tile_recovered,exceptions,2
 gavotte_tile_recovered,hold_slack_ns,0.00757
-gavotte_tile_recovered,leakage_share_of_closed,0.370079
+gavotte_tile_recovered,leakage_share_of_closed,0.36125
 gavotte_tile_recovered,period_ns,0.941176
 gavotte_tile_recovered,power_mw,7.60619
 gavotte_tile_recovered,setup_slack_ns,0.009437
