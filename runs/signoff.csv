@@ -13,6 +13,21 @@ gavotte,setup_slack_ns,0.021924
 gavotte,synth_cells,15175
 gavotte,timed_endpoints,25072
 gavotte,wire_length_um,314649
+gavotte_metal,bench_bundle_cycles,1952
+gavotte_metal,bench_column_step_cycles,20
+gavotte_metal,cell_area_um2,2986.76
+gavotte_metal,cell_leakage_share_of_closed,0.523752
+gavotte_metal,core_area_um2,94844.4
+gavotte_metal,die_area_um2,123012
+gavotte_metal,excepted_endpoints,0
+gavotte_metal,exceptions,2
+gavotte_metal,hold_slack_ns,0.010904
+gavotte_metal,period_ns,0.941176
+gavotte_metal,power_mw,155.689
+gavotte_metal,setup_slack_ns,0.022129
+gavotte_metal,synth_cells,15227
+gavotte_metal,timed_endpoints,25076
+gavotte_metal,wire_length_um,315575
 gavotte_recovered,bench_bundle_cycles,1952
 gavotte_recovered,bench_column_step_cycles,20
 gavotte_recovered,cell_area_um2,2986.76
