@@ -221,6 +221,7 @@ include eco/goal_reference.mk
 include eco/metal.mk
 include flow/handoff.mk
 include eco/trial/trial.mk
+include eco/trial_tile/trial_tile.mk
 
 # ---------------------------------------------------------------- sign-off
 # Flat timing of both levels from the sign-off outputs, each mode and corner.

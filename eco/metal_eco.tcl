@@ -303,8 +303,11 @@ set cells_before [base_layers]
 set total_before [total_wire_length]
 
 # ---------------------------------------------------------------- edits
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The layers of the level's own route stage: the tile stops at M6, below
+# the top's grid on M7.
+set top_layer [expr {$::env(LEVEL) eq "gavotte_tile" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 
 set touched {}
