@@ -23,6 +23,13 @@ The spare cells and the metal-only stage (sections 6.6 and 6.7) were
 reviewed in the same way (findings SC-1 to SC-14), and the specification
 was corrected where a finding held. Each was checked in runs r13 to r17.
 
+Register-map revision 2 and its metal-only change were reviewed by a reader
+new to the design, who had only the requirements, the changed interface
+specification and sections 6.6 and 6.7 of this specification, and who
+worked concrete cases through them (findings RV-1 to RV-18). The interface
+specification was corrected where a finding held, and each finding names
+the bench run or sign-off check that covers it in run r21.
+
 The end columns, the SRAM clocks and the repair after global routing were
 reviewed later from the requirements and the changed specification alone
 (findings EC-1 to EC-10), and each was then answered in the specification
@@ -495,9 +502,11 @@ both corners, and are estimates.
        and its output is open, in the database being changed. The stage
        refuses a cell that would be new, moved or resized.
      - Metal-only trial and its new-cell case, run r13.
-     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
-       structure check failed on 36 open spare-flop clock pins (fixed in the
-       flow, sign-off not run again)1
+     - partly, runs r13 and r20: the stage wired one free spare inverter in
+       r13 and refused the change that needs a MAJx2 before any edit; in r20
+       it took 26 named spares for register-map revision 2 and refused each
+       draft whose spare lay beyond its reach. No second change on top of a
+       first was tried.
    * - SC-12
      - The base database and what the frozen check keeps are undefined, and
        routed databases are not committed.
@@ -508,9 +517,11 @@ both corners, and are estimates.
        included.
      - Routed DEFs of two builds of one commit, run r15; frozen base_layers
        check of the trial, run r13.
-     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
-       structure check failed on 36 open spare-flop clock pins (fixed in the
-       flow, sign-off not run again)2
+     - passed, runs r15, r20 and r21: a second build of commit a86fd7a gave
+       the same routed DEF and GDS for all four databases; release 1.2's base
+       rebuilt from its RTL recovered from rtl/ matched release 1.2's routed
+       DEF and GDS of all four databases (make check-base), and the frozen
+       check of the changed top kept its base layers.
    * - SC-13
      - The changed netlist's new register is a spare with another name, and
        the equivalence needs a register mapping.
@@ -519,9 +530,11 @@ both corners, and are estimates.
        registers by function, and its rtl check compares with the changed
        RTL.
      - equiv and rtl checks of the trial configuration, run r13.
-     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
-       structure check failed on 36 open spare-flop clock pins (fixed in the
-       flow, sign-off not run again)3
+     - passed, runs r13, r19 and r20: equiv and rtl proved each changed
+       layout equal to its changed RTL and its synthesis, and failed against
+       the unchanged release, as they must. In r19 and r20 spare flops stood
+       for new registers (exponent_delay[4] of the tile; status_q[3] and
+       irq_enable_q[3] of the top) and were matched by function.
    * - SC-14
      - The ECO's configuration and the hierarchy: a tile fix changes all
        sixteen tiles and the top's views.
@@ -530,7 +543,172 @@ both corners, and are estimates.
        the changed tile's views and GDS, and both levels' hand-off views are
        written again. An ECO has its own configuration with the level's
        limits and a frozen table.
-     - Trial configuration of the top, run r13. A tile trial was not run.
-     - partly: floorplan checks and bad case passed, r14; the tile's sign-off
-       structure check failed on 36 open spare-flop clock pins (fixed in the
-       flow, sign-off not run again)4
+     - Trial configurations of the top (run r13) and of the tile (run r19).
+     - partly, runs r13 and r19: the tile trial's configuration, with the
+       tile's limits and a frozen table, passed frozen, equiv, rtl, slack,
+       DRC and LVS, and flat timing of the top with sixteen changed tiles
+       passed in both modes at SS and FF. The top's own sign-off on the
+       changed tile's views and new hand-off views were not run for it.
+   * - RV-1
+     - A write whose address half is taken before a core reset and whose data
+       half after it.
+     - high
+     - Interface specification 7.1 corrected: a half-taken write waits and
+       acts once the other half is taken after the release; a request that
+       the core has acted on keeps its own response.
+     - Bench runs core_reset and reset_min (requests at every cycle around a
+       core reset), run r21.
+     - partly, run r21: core_reset and reset_min pass on the changed RTL
+       and the routed netlist; no run takes a write's address half alone
+       across a core reset
+   * - RV-2
+     - An unmapped request abandoned by a bus reset may or may not have set
+       ADDR_ERR.
+     - medium
+     - Interface specification 7.1 corrected: an abandoned request keeps an
+       effect that the core made, ADDR_ERR included.
+     - Bench run axil_reset: unmapped requests at bus cycles -2 to 6 around a
+       bus reset, an answered one must have set ADDR_ERR, an untaken one
+       must not, run r21.
+     - passed, run r21 (axil_reset on the RTL and the routed netlist)
+   * - RV-3
+     - A clear of ADDR_ERR and an unmapped read in flight together.
+     - medium
+     - Interface specification 5.3 corrected: order is free, the bit ends set
+       or clear. Same-cycle set and clear leaves it set.
+     - Bench run axil: an unmapped read stepped from -4 to +4 core cycles
+       around the clear, with the exact irq edges, run r21.
+     - passed, run r21: the same-cycle case leaves the bit set; the race
+       is run with reads only, since one write is held at a time
+   * - RV-4
+     - Byte addresses 0x29 to 0x2B and 0x0D: mapped or not.
+     - medium
+     - Interface specification 5.1 corrected: decoded by word, bits 1:0
+       ignored; a word address above 0x28 (0x2C to 0xFC) is unmapped.
+     - Bench run axil: the listed unmapped words and 64 random ones with any
+       byte offset, run r21. The bench sends no request to 0x29 to 0x2B.
+     - passed, run r21, for word addresses; no request is sent to 0x29
+       to 0x2B
+   * - RV-5
+     - When STATUS and irq change against B and R.
+     - medium
+     - Interface specification 6 corrected: a request's effect on STATUS and
+       irq is in place by the time its response is valid.
+     - Bench runs axil (irq checked eight cycles after each change, exact
+       edges in the race), run r21. No monitor checks irq at each response.
+     - partly, run r21: irq and STATUS read eight cycles after each
+       change and at exact edges in the race; no check at each response
+   * - RV-6
+     - irq rising inside the core reset window.
+     - low
+     - Interface specification 7.3 unchanged: irq is low from at most three
+       cycles after the reset is sampled; a request in that window is not
+       acted on.
+     - Bench runs core_reset and reset_min, run r21.
+     - passed, run r21 (core_reset and reset_min on the RTL and the
+       routed netlist)
+   * - RV-7
+     - The clock domain and leaf of the new flops.
+     - medium
+     - Both registers are core_clk registers of the register unit; the change
+       file names leaf:core_clk, and the stage found clknet_leaf_45 and
+       clknet_leaf_76 through buffers only, no gated branch.
+     - Stage summary and sign-off crossings check, runs r20 and r21.
+     - passed, runs r20 and r21: both flops on core_clk leaves, the
+       crossings check clean
+   * - RV-8
+     - The reset of the new flops.
+     - medium
+     - Both take the register unit's registered core reset (net1370) through
+       their AO22 and AND2; the bus reset does not reach them.
+     - Bench runs core_reset and axil_reset (bit 3 cleared by a core reset,
+       kept by a bus reset); gate-level simulation from random starts, run
+       r21.
+     - passed, run r21: bit 3 of both registers cleared by a core reset
+       and kept by a bus reset; gate-level simulation from random starts
+   * - RV-9
+     - Hold at FF of the new flops in both modes, and the leaves' other sinks.
+     - medium
+     - The leaves' 21 sinks each moved later by 0.3 to 0.5 ps at FF and the
+       new flops lie inside their leaves' spread (run r20). SE is tied low,
+       so in shift mode the flops capture D and their hold is timed.
+     - Sign-off slack in both modes at SS and FF, run r21.
+     - passed, run r21: hold +10.9 ps, worst of both modes at SS and FF;
+       the new flops' data pins +33.9 and +85.6 ps at FF (run r20)
+   * - RV-10
+     - Setup of the read multiplexer at SS.
+     - high
+     - Hold buffers taken off the slowest select paths and decodes taken
+       ahead of hold buffers (section 6.6, run r20).
+     - Sign-off slack, run r21.
+     - passed, run r21: setup +22.1 ps at SS in both modes
+   * - RV-11
+     - What the sign-off's scan and structure checks say of a clocked scan
+       flop outside every chain.
+     - medium
+     - Nothing in the limits counts flops outside chains; the frozen check's
+       list of changed clock sinks fails unless listed, and the release's
+       configuration lists the two flops.
+     - Sign-off structure and frozen, project scan shift, run r21.
+     - passed, run r21: structure and frozen pass, the frozen check
+       listing the two flops; scan shift through every chain passes
+   * - RV-12
+     - Equivalence's matching of the new registers, named as spares and with
+       QN alone.
+     - medium
+     - The flops hold the true value and the logic reads QN; the change
+       file's comments map spare_SDFHx1_1 to status_q[3] and
+       spare_SDFHx1_17 to irq_enable_q[3].
+     - Sign-off equiv and rtl, run r21.
+     - passed, run r21: equiv and rtl pass; the netlist's 4,216 registers
+       include the two spares
+   * - RV-13
+     - Gate-level simulation from random starts with the new flops.
+     - medium
+     - Both flops are clocked during the core reset, which clears them; the
+       unused spares keep their tied clocks.
+     - Sign-off gatesim on the changed layout, run r21.
+     - passed, run r21 (gatesim, 20 items)
+   * - RV-14
+     - The mutation draw on the changed RTL.
+     - medium
+     - The bench has checks for each part of the change (run r21's bench).
+     - Sign-off mutants on the changed RTL, run r21.
+     - open, run r21: the draw and its survivors are release 1.2's (25 of
+       30); no drawn mutant lies in the revision-2 logic
+   * - RV-15
+     - Section 6.7 puts the fix in rtl/ and recovers the base by the patch in
+       reverse, where the requirements keep the frozen RTL in place and
+       apply the patch to a copy.
+     - medium
+     - Kept as the job asked: rtl/ holds the changed RTL, which the bench,
+       coverage, mutants and equivalence judge; the base is rebuilt from the
+       recovered copy, checked by sums, and its routed databases equal
+       release 1.2's. Listed as a difference from the requirements.
+     - make check-base, run r21.
+     - passed, run r21 (check-base); the difference from the
+       requirements stays listed
+   * - RV-16
+     - Which hand-off views change for a top-only fix.
+     - medium
+     - The top's views are written again from the changed top; the tile's
+       must be byte-equal to release 1.2's.
+     - Hand-off manifests of runs r17 and r21 compared.
+     - passed, run r21: the tile's views and the top's LEF byte-equal to
+       release 1.2's; the top's SDC names other reference registers with the
+       same values
+   * - RV-17
+     - What software and the SoC meet.
+     - low
+     - Integration notes: SLVERR at unmapped addresses is a bus error in the
+       SoC, and ones written to IRQ_ENABLE's old reserved bits now enable
+       ADDR_ERR.
+     - Read of the notes only.
+     - answered in the notes; no SoC-level test
+   * - RV-18
+     - Wording of the reset cases in sections 6 and 7.1.
+     - low
+     - Section 6 names the core reset's precedence; 7.1 gives the response
+       of a request already acted on.
+     - Read of the specification only.
+     - answered in the specification

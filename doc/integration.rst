@@ -125,14 +125,15 @@ axil_clk  1,882.352 ps  10,000 ps     core_clk / 2, rising edges aligned
 The insertion delay from each clock pin to the block's registers, as the
 hand-off Liberty of each corner gives it (rising edge, early and late, at the
 smallest input transition of the table), is listed below (``make
-handoff-top-ss``, ``-tt`` and ``-ff``).
+handoff-top-ss``, ``-tt`` and ``-ff``, release 1.3, run r21). Release 1.2's
+views gave figures within 0.4 ps of these.
 
 ====== ==================== ====================
 Corner core_clk (ps)        axil_clk (ps)
 ====== ==================== ====================
-SS     519.9 to 642.1       681.9 to 700.6
-TT     369.9 to 459.0       473.9 to 486.0
-FF     284.2 to 355.5       354.5 to 363.5
+SS     558.1 to 684.8       694.4 to 715.0
+TT     406.7 to 493.4       483.1 to 496.5
+FF     318.9 to 384.2       361.7 to 371.6
 ====== ==================== ====================
 
 4 Resets
@@ -165,19 +166,19 @@ analysed with these points as ideal sources, so the SoC must feed them from
 bumps or straps of at least that strength.
 
 The static IR-drop limit of 3% per rail is shared between the levels as
-listed below, with the drop measured at sign-off on the recovered levels
-(run r12).
+listed below, with the drop measured at sign-off on the levels handed off
+(run r21).
 
 ============ ========== =================================
 Level        Share      Measured
 ============ ========== =================================
-gavotte_tile 1%         0.25% on VDD, 0.22% on VSS
-gavotte      2%         0.82% on VDD, 0.85% on VSS
+gavotte_tile 1%         0.34% on VDD, 0.24% on VSS
+gavotte      2%         0.90% on VDD, 0.80% on VSS
 ============ ========== =================================
 
 The analysis takes 3 mW for each SRAM. On the testbench's workload at TT the
-recovered tile drew 7.64 mW and the recovered top, with its tiles, 156.5 mW
-(run r12).
+recovered tile drew 7.61 mW and the top, with its tiles, 155.69 mW
+(run r21).
 
 6 Timing views
 ==============
@@ -286,11 +287,14 @@ block exponent) are in the Gavotte-MUD interface specification, section 4.
 9 Sign-off state
 ================
 
-The views are those of release 1.1 (run r12, commit a232577). The tile,
-closed and recovered, has SIGNOFF PASS, and the recovered tile passes the
-release bars. Both tops pass every check of the sign-off command but one,
-which stays open: the mutation score of the top's draw (25 of 30 caught,
-against 26). It changes no view. The top's starting utilization (50.9%
-against 56%) is open because the spine cannot come lower than 15.36 um.
-Flat timing of the recovered pair, in OpenSTA with the top's port paths set
-aside, leaves 22.4 ps of setup at SS and 8.1 ps of hold at FF.
+The views are those of release 1.3 (run r21, built at commit 2a449f3). The
+tile, closed and recovered, has SIGNOFF PASS, and the recovered tile passes
+the release bars; its views are byte-equal to release 1.2's. The top
+(gavotte_metal) passes every check of the sign-off command but two, which
+stay open: the mutation score of the top's draw (25 of 30 caught, against
+26) and the leakage goal of its recovery (0.524 of the closed top's own-cell
+leakage, against at most 0.5). Neither changes a view. The top's starting
+utilization (50.9% against 56%) is open because the spine cannot come lower
+than 15.36 um. Flat timing of the top with its recovered tiles, in OpenSTA,
+leaves 9.4 ps of setup at SS and 7.6 ps of hold at FF, and every port path
+reads as in the top's own sign-off.
