@@ -204,6 +204,8 @@ was not signed off again with the changed tile, and the hand-off views of
 both levels were not written again. Section 6.7 of the specification asks
 for both after a tile fix.
 
-The stage routes on M2 to M7 at either level, while the tile's own stages
-and its limits stop at M6, because M7 belongs to the top's grid. The router
-put nothing on M7 here, but no routing check judged that.
+The stage routed on M2 to M7 at either level in this run, while the tile's
+own stages and its limits stop at M6, because M7 belongs to the top's grid.
+The router put nothing on M7 here, but no routing check judged that. The
+stage now takes each level's own layers (commit 5bc7879), and with them it
+gave this trial the same DEF byte for byte.

@@ -110,8 +110,10 @@ Weaknesses: the change's slowest path reads +11.5 ps in the router's timer
 taken off the read multiplexer's select paths; the two new flops are outside
 every scan chain and untested by scan; the metal-only stage routes every
 touched net whole, the two clock leaves included (their sinks moved 0.3 to
-1.3 ps); the stage takes the top's routing layers for both levels (M2 to
-M7), which the tile trial left unused above M6 but no check judged; the
+1.3 ps); the stage took the top's routing layers for both levels until
+commit 5bc7879, with which the top's and the tile trial's DEFs came out the
+same byte for byte, but the tile trial's sign-off did not run the routing
+check; the
 requirements keep a frozen design's RTL in place and apply an ECO's patch
 to a copy, while this release holds the changed RTL in rtl/ and recovers
 the base from it, as the job asked, with the base's equality shown by sums;
