@@ -692,9 +692,9 @@ untested by scan.
 
 Release 1.3 used two flops and 24 gates of the three clusters beside the
 register interface (columns at 32 to 36 um, 70 to 75 um and 94 to 99 um of
-the spine, section 6.7). The change used every AND2, AO21 and AO22 of the
-two nearer clusters and all but one NOR2, while the XOR2s, BUFx2s and most
-inverters stayed free. The read multiplexer of the register interface had
+the spine, section 6.7). The change used every AND2, AO21, AO22 and NOR2
+of the two nearer clusters and some of the third's, while the XOR2s, BUFx2s
+and inverters stayed free. The read multiplexer of the register interface had
 15 ps of setup slack at SS, and its nearest spares lie 10 to 15 um from it,
 so one gate on its path cost about 50 ps. The next base layout therefore
 needs a cluster inside the register interface's read multiplexer, twice the
