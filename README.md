@@ -293,10 +293,9 @@ is named. The top's figures are those of the release's top, gavotte_metal.
 | Sign-off | SIGNOFF PASS at every level | tile PASS at both stages; top OPEN on mutants and the leakage goal | r21 | open |
 
 CI (.ci/run, which calls `make ci`, with an empty HOME and an empty build
-folder) passed all 14 steps in 1,977 s on commit 1c8fae7, with the release
-build running beside it. The later commits add run records, sign-off
-figures, documents, the tile trial's targets and the metal-only stage's
-routing layers by level, none of which CI runs; CI was not rerun on them.
+folder) passed all 14 steps in 1,320 s on commit 97b1266, alone on the
+machine, and in 1,977 s on commit 1c8fae7 with the release build running
+beside it. The later commits change documents and run records only.
 
 ## Repository
 
