@@ -101,7 +101,7 @@ SCAN_LEVEL    ?= gavotte_tile
 SCAN_STAGE    ?= placed
 # SCAN_SUFFIX=_recovered takes the layouts from the recovered folders (with
 # SCAN_STAGE=final); the chains are those that the flow stitched.
-# SCAN_TOP_SUFFIX names the top's folder where it differs (_metal).
+# SCAN_TOP_SUFFIX names the top's folder where it differs from the tile's.
 SCAN_SUFFIX   ?=
 SCAN_TOP_SUFFIX ?= $(SCAN_SUFFIX)
 SCAN_CHAINS   ?= $(BUILD_ROOT)/$(SCAN_LEVEL)/scan_chains.txt

@@ -14,10 +14,16 @@ proc global_routes_routable {report} {
   check_routability -report_file $report
 }
 
-# Setup and hold repair on extracted wires, three rounds, no Vt swaps
-proc repair_timing_routed {setup_margin hold_margin rules} {
-  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -repair_args -skip_vt_swap \
-    -extract_args [list -ext_model_file $rules]
+# Setup and hold repair on extracted wires, three rounds, no Vt swaps.
+# Options: hold (flags of its hold repair), setup (more flags of its setup
+# repair) and exact (1: every net extracted exactly, not a sample).
+proc repair_timing_routed {setup_margin hold_margin rules {options {}}} {
+  set hold [expr {[dict exists $options hold] ? [list -hold_args [dict get $options hold]] : {}}]
+  set setup [expr {[dict exists $options setup] ? [dict get $options setup] : {}}]
+  set extract [list -ext_model_file $rules]
+  if {[dict exists $options exact] && [dict get $options exact]} { lappend extract -exact }
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -repair_args [concat -skip_vt_swap $setup] -extract_args $extract {*}$hold
 }
 
 # Antennas cured by metal bridges alone, other options as for detailed_route
