@@ -259,10 +259,14 @@ proc gate_detailed_route {name} {
 }
 
 # Setup and hold on extracted wires at both corners, then the router's own
-# count of the markers that are left.
-proc finish_routed_stage {name hold_margin {setup_margin 0}} {
+# count of the markers that are left. options go to the routed repair.
+proc finish_routed_stage {name hold_margin {setup_margin 0} {options {}}} {
   global build platform
-  repair_timing_routed $setup_margin $hold_margin $platform/rcx_patterns.rules
+  set before [hold_buffer_names]
+  repair_timing_routed $setup_margin $hold_margin $platform/rcx_patterns.rules $options
+  set after [hold_buffer_names]
+  set added [llength [lmap cell $after { expr {$cell in $before ? [continue] : $cell} }]]
+  set removed [llength [lmap cell $before { expr {$cell in $after ? [continue] : $cell} }]]
   set markers [finish_detailed_route]
   global_connect
   check_supplies
@@ -277,7 +281,43 @@ proc finish_routed_stage {name hold_margin {setup_margin 0}} {
   puts $summary [format "%-22s %10d" router_violations $markers]
   puts $summary [format "%-22s %10d" antenna_violations $antennas]
   puts $summary [format "%-22s %10d" wiring_faults $wiring]
+  puts $summary [format "%-22s %10d" routed_hold_added $added]
+  puts $summary [format "%-22s %10d" routed_hold_removed $removed]
+  puts $summary [format "%-22s %10d" hold_buffers [llength $after]]
   close $summary
+}
+
+# Hold buffers by name: the repairs' own and those put on input branches
+proc hold_buffer_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] { if {[string match hold* [$inst getName]]} { lappend names [$inst getName] } }
+  return [lsort $names]
+}
+
+# ---------------------------------------------------------------- port budgets
+# The register that the port budgets of each clock count from with the
+# parasitics now loaded, and at each corner its arrival (midway between
+# early and late) against the mean arrival of the clock's registers. The
+# sign-off takes its own register at each corner, which lies on that mean.
+proc report_port_references {name} {
+  global build corners
+  set channel [open $build/${name}_references.txt w]
+  puts $channel [format "%-9s %-55s %-6s %9s %9s %9s" clock reference corner arrival mean offset]
+  foreach clock {core_clk axil_clk} {
+    set reference [dict get [at_mean_arrival $clock] -reference_pin]
+    foreach corner $corners {
+      set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+      with_output_to_variable text { report_arrival {*}$scene -digits 2 $reference }
+      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} continue
+      set arrival [expr {($early + $late) / 2}]
+      set mean [mean_clock_arrival $clock $corner]
+      puts $channel [format "%-9s %-55s %-6s %9.1f %9.1f %9.1f" $clock [get_full_name $reference] $corner \
+        $arrival $mean [expr {$arrival - $mean}]]
+    }
+  }
+  close $channel
+  puts [read [set channel [open $build/${name}_references.txt]]]
+  close $channel
 }
 
 # ---------------------------------------------------------------- threshold mix
@@ -347,4 +387,151 @@ proc remove_dead_buffers {} {
     }
   }
   puts "remove_dead_buffers: $removed removed"
+}
+
+# ---------------------------------------------------------------- hold on branches
+# Hold is mended with delay cells on the branch of each pin that misses:
+# the input of the gate ahead of the pin through which its hold-critical
+# path comes. A cell on a branch that other pins share, or on the pin
+# itself, would also slow paths that are setup-critical at SS and not
+# hold-critical at FF (run r18), such as the valid input on the select of
+# an enable multiplexer, or the carry chain into a register that a short
+# path also reaches. Each branch takes the smallest cells that bring its
+# pin to the margin while the setup slack through it stays above
+# setup_floor, and only while each cell gains hold at the pin. Paths from
+# input ports aim at port_margin and the others at margin; an empty
+# port_margin leaves them out. scan_en is left out, since it is held in
+# both modes. The cells stand toward the driver of the branch's net by the
+# share given (branch_toward).
+proc repair_hold_on_branches {margin port_margin setup_floor {toward 0.25}} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+  set branches {}
+  set ends 0
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port]} continue
+    if {[get_property [get_cells -of_objects $end] is_macro]} continue
+    set start [get_full_name [get_property $path startpoint]]
+    if {$start eq "scan_en"} continue
+    set target [expr {$start in $inputs ? $port_margin : $margin}]
+    if {$target eq ""} continue
+    if {[get_property $path slack] >= $target} continue
+    incr ends
+    set branch [hold_branch $path]
+    dict set branches $branch [list [get_full_name $end] $target]
+  }
+  set added 0
+  set mended 0
+  dict for {name item} $branches {
+    lassign $item end target
+    set pin [get_pins $name]
+    set end [get_pins $end]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set location [branch_toward [$inst findITerm [get_property $pin lib_pin_name]] $toward]
+    set cells 0
+    while {[set before [get_property $end slack_min]] < $target && $cells < 4} {
+      set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [list $pin] -location $location \
+                    -buffer_name hold_branch -net_name hold_branch]
+      set cell [$block findInst [get_full_name $buffer]]
+      incr cells
+      if {[get_property $pin slack_max] < $setup_floor || [get_property $end slack_min] < $before + 1} {
+        remove_inserted_buffer $cell
+        incr cells -1
+        break
+      }
+      foreach size [lrange $sizes 1 end] {
+        if {[set gained [get_property $end slack_min]] >= $target} break
+        set previous [[$cell getMaster] getName]
+        $cell swapMaster [$db findMaster $size]
+        if {[get_property $pin slack_max] < $setup_floor || [get_property $end slack_min] < $gained + 1} {
+          $cell swapMaster [$db findMaster $previous]
+          break
+        }
+      }
+    }
+    incr added $cells
+    if {[get_property $end slack_min] >= $target} { incr mended }
+  }
+  puts [format "hold on branches: %d ends missing, %d branches, %d mended, %d delay cells" \
+    $ends [dict size $branches] $mended $added]
+  return $added
+}
+
+# The input pin on a hold path nearest its end that belongs to a gate of
+# several inputs, where the path parts from the others into the same end;
+# the end itself if there is none. Buffers and inverters on the way are
+# passed, since every path to the end runs through them.
+proc hold_branch {path} {
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  for {set index [expr {[llength $pins] - 2}]} {$index > 0} {incr index -1} {
+    set pin [lindex $pins $index]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+    set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+    if {[llength $inputs] > 1} { return [get_full_name $pin] }
+  }
+  get_full_name [lindex $pins end]
+}
+
+# A point from an input pin toward the driver of its net, by the share
+# given, in um. Delay cells placed before routing go a quarter of the way,
+# rather than beside the gate, whose rows may be full, as beside the east
+# SRAMs' pins (run r22).
+proc branch_toward {iterm share} {
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  set from [list $x $y]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set from [[$other getInst] getLocation] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set from [list [$box xMin] [$box yMin]]
+  }
+  list [ord::dbu_to_microns [expr {round($x + $share * ([lindex $from 0] - $x))}]] \
+       [ord::dbu_to_microns [expr {round($y + $share * ([lindex $from 1] - $y))}]]
+}
+
+# Takes out a buffer that insert_buffer added, its loads back on its input net
+proc remove_inserted_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Setup and hold slack of every register pin that an input port reaches
+# within reach ps of a miss, at each corner, with its delay cells, for the
+# run records.
+proc report_input_ends {name {reach 60}} {
+  global build corners
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
+  set rows {}
+  foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+    foreach side {max min} {
+      foreach path [find_timing_paths -from $inputs -path_delay $side {*}$scene -slack_max $reach \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port]} continue
+        set cells {}
+        foreach point [get_property $path points] {
+          set cell [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]
+          if {[string match hold* $cell] && $cell ni $cells} { lappend cells $cell }
+        }
+        lappend rows [format "%-6s %-4s %8.1f %-24s %-50s %s" $corner $side [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name $end] $cells]
+      }
+    }
+  }
+  set channel [open $build/${name}_input_ends.txt w]
+  puts $channel [join $rows \n]
+  close $channel
 }

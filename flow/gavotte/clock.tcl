@@ -202,10 +202,6 @@ foreach row $sram_clock_plan {
 }
 close $channel
 
-# Hold is repaired at both corners with 5 ps in hand. The delay cells,
-# which the *xp* pattern bars elsewhere, serve here: one replaces four or
-# five BUFx2 on an input port's path.
-#
 # Setup repair keeps the broadcast chains' buffers: taking them out left
 # one buffer driving two or three tile columns, and setup read -299 ps at
 # global route (run r15).
@@ -213,10 +209,23 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal
 limit_slvt 0.20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -skip_vt_swap -skip_buffer_removal
-set hold_repair_flags {}
-run_hook gavotte_hold_repair
+
+# Hold is mended at both corners with 5 ps in hand, on the branch of each
+# pin that misses (lib.tcl), and with 25 ps of setup kept through it. The
+# delay cells, which the *xp* pattern bars elsewhere, serve here.
+#
+# Hold on the port paths waits for the route stage. Their budgets count
+# from the register nearest the mean clock arrival, and with placement
+# parasitics the SDC took one that arrives 22 ps early at SS and 8 ps at FF
+# against the routed layout's (run r18), so hold repair here padded every
+# input path by that much. scan_en keeps its hold constraint, since its
+# setup paths are already left out and a path with neither is
+# unconstrained. The exceptions hold for the rest of this session.
+report_port_references clock
+set_false_path -hold -from [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
+set_false_path -hold -to [all_outputs]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 {*}$hold_repair_flags
+repair_hold_on_branches 5 5 25
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 improve_placement
