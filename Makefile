@@ -18,17 +18,6 @@ BUILD_ROOT := build
 RTL_FILES  := rtl/gavotte_pkg.sv $(filter-out rtl/gavotte_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
-# Both levels are laid out from release 1.2's RTL, the base of the metal-only
-# change of release 1.3: rtl/ with eco/addr_err.patch taken back out. The
-# synthesis is hashed on that RTL's content under its names in rtl/, so the
-# folder of the copy does not enter the hash.
-BASE_RTL := $(BUILD_ROOT)/base_rtl
-ifeq ($(DEV),1)
-BASE_RTL_FILES := $(RTL_FILES)
-else
-BASE_RTL_FILES := $(addprefix $(BASE_RTL)/,$(RTL_FILES))
-endif
-
 TILE := $(BUILD_ROOT)/gavotte_tile
 TOP  := $(BUILD_ROOT)/gavotte
 
@@ -76,34 +65,10 @@ TILE_TT_VIEW    := $(TILE)/views/gavotte_tile_tt.lib
 picture = mkdir -p $(dir $(3)) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(3) $(1) \
           openroad -gui -no_splash scripts/layout_picture.tcl > $(basename $(3)).log 2>&1
 
-# ---------------------------------------------------------------- base RTL
-# The recovered copy must hold exactly release 1.2's RTL files.
-$(BASE_RTL)/recovered: $(RTL_FILES) eco/addr_err.patch eco/release_1.2.sha256
-	rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)
-	cp --parents $(RTL_FILES) $(BASE_RTL)/
-	patch -R -p1 --no-backup-if-mismatch --quiet -d $(BASE_RTL) < eco/addr_err.patch
-	test $$(grep -c '  rtl/' eco/release_1.2.sha256) -eq $(words $(RTL_FILES))
-	grep '  rtl/' eco/release_1.2.sha256 | (cd $(BASE_RTL) && sha256sum --check --quiet)
-	touch $@
-
-$(filter $(BASE_RTL)/%,$(BASE_RTL_FILES)): $(BASE_RTL)/recovered ;
-
-# The rebuilt base layouts must equal release 1.2's byte for byte, and a
-# stale sum must fail the comparison.
-BASE_LAYOUTS := $(TILE)/final.def $(TILE)/final.gds $(TOP)/final.def $(TOP)/final.gds
-check-base: $(BASE_LAYOUTS) recover
-	grep '  build/' eco/release_1.2.sha256 | sed 's#  build/#  $(BUILD_ROOT)/#' | sha256sum --check
-
-case-check-base: $(TILE)/final.def
-	@mkdir -p $(CHECKS)/cases
-	grep '  build/gavotte_tile/final.def' eco/release_1.2.sha256 | sed 's#^.#0#; s#  build/#  $(BUILD_ROOT)/#' \
-	  > $(CHECKS)/cases/stale_release.sha256
-	$(call expect_failure,check-base-stale,sha256sum --check $(CHECKS)/cases/stale_release.sha256,FAILED)
-
 # ---------------------------------------------------------------- tile
-$(eval $(call hashed,$(TILE)/synth.hash,$(BASE_RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(RTL_FILES)))
+$(eval $(call hashed,$(TILE)/synth.hash,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(RTL_FILES)))
 $(TILE)/synth.v: $(TILE)/synth.hash
-	$(call timed,$(TILE),synth,$(call synthesize,gavotte_tile,$(TILE),constraints/gavotte_tile_func.sdc,$(BASE_RTL_FILES)))
+	$(call timed,$(TILE),synth,$(call synthesize,gavotte_tile,$(TILE),constraints/gavotte_tile_func.sdc,$(RTL_FILES)))
 	$(call timed,$(TILE),synth_counts,$(TILE_ENV) $(call layout,flow/synth_counts.tcl))
 
 $(eval $(call hashed,$(TILE)/floorplan.hash,$(TILE)/synth.v $(TILE_SDC) $(FLOW_LIB) flow/scan_swap.tcl $(wildcard flow/gavotte_tile/floorplan.tcl flow/gavotte_tile/setup.tcl flow/gavotte_tile/eco.tcl),$(TILE_ASPECT)))
@@ -142,9 +107,9 @@ $(TILE)/pictures/final.png: $(TILE)/final.odb scripts/layout_picture.tcl
 	$(call picture,$(TILE_ENV),$(TILE)/final.def,$@)
 
 # ---------------------------------------------------------------- top
-$(eval $(call hashed,$(TOP)/synth.hash,$(BASE_RTL_FILES) $(TOP_SDC) tools/synth.tcl,$(RTL_FILES)))
+$(eval $(call hashed,$(TOP)/synth.hash,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl,$(RTL_FILES)))
 $(TOP)/synth.v: $(TOP)/synth.hash
-	$(call timed,$(TOP),synth,$(call synthesize,gavotte,$(TOP),constraints/gavotte_func.sdc,$(BASE_RTL_FILES)))
+	$(call timed,$(TOP),synth,$(call synthesize,gavotte,$(TOP),constraints/gavotte_func.sdc,$(RTL_FILES)))
 
 $(TOP)/synth_counts.txt: $(TOP)/synth.v $(TILE_VIEW_FILES)
 	$(call timed,$(TOP),synth_counts,$(TOP_ENV) $(call layout,flow/synth_counts.tcl))
@@ -179,7 +144,8 @@ $(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- targets
 .PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
-        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks release test-flat-timing FORCE
+        check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks release test-flat-timing \
+        check-release-views case-check-release-views FORCE
 
 all: tile top
 tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
@@ -218,7 +184,6 @@ versions:
 # The recovery's folders come first, since the hand-off is made from them.
 include eco/eco.mk
 include eco/goal_reference.mk
-include eco/metal.mk
 include flow/handoff.mk
 include eco/trial/trial.mk
 include eco/trial_tile/trial_tile.mk
@@ -269,15 +234,11 @@ test-flat-timing:
 # levels check reads the tiles' runs. SIGNOFF_FLAGS adds flags to every run
 # (--record after a change that moves the figures). Two runs of
 # SIGNOFF_THREADS each keep the machine's 15 cores busy.
-# The release's top is the metal-only change of the recovered top. Release
-# 1.2's two tops (gavotte, gavotte_recovered) keep their verdicts of run r17.
 SIGNOFF_TILES     := gavotte_tile gavotte_tile_recovered
-SIGNOFF_TOPS      := gavotte_metal
-SIGNOFF_RECOVERED := gavotte_tile_recovered gavotte_metal
+SIGNOFF_TOPS      := gavotte gavotte_recovered
+SIGNOFF_RECOVERED := gavotte_tile_recovered gavotte_recovered
 SIGNOFF_FLAGS     ?=
 SIGNOFF_THREADS   ?= 7
-# The release's top runs alone, so it takes both runs' threads.
-SIGNOFF_TOP_THREADS ?= 14
 # $(call signoff_runs,CONFIGS,OUT,FLAGS[,THREADS]): the runs side by side, each log beside its folder, and their verdicts
 signoff_runs = mkdir -p $(2); pids=; for config in $(1); do \
 	  signoff run signoff/$$config.toml --out $(2)/$$config -j $(or $(4),$(SIGNOFF_THREADS)) $(3) > $(2)/$$config.log 2>&1 & \
@@ -289,7 +250,7 @@ signoff_runs = mkdir -p $(2); pids=; for config in $(1); do \
 signoff-runs:
 	@status=0; \
 	( $(call signoff_runs,$(SIGNOFF_TILES),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) ) || status=1; \
-	( $(call signoff_runs,$(SIGNOFF_TOPS),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS),$(SIGNOFF_TOP_THREADS)) ) || status=1; \
+	( $(call signoff_runs,$(SIGNOFF_TOPS),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS)) ) || status=1; \
 	exit $$status
 
 # The release bars on the recovered levels, after make signoff and a commit
@@ -299,16 +260,17 @@ RELEASE_OUT := $(SIGNOFF_OUT)/release
 release:
 	@$(call signoff_runs,$(SIGNOFF_RECOVERED),$(RELEASE_OUT),--release)
 
-# The project's own checks: flat timing of the release's pair of levels,
-# the base layouts against release 1.2, the leakage goals' references,
-# floorplan, Vt, unknown values and scan shift through every chain of each
-# level's placed and final layout.
+# The project's own checks: flat timing of both pairs of levels, the tile
+# and the top's abstract against release 1.3's, the leakage goals' references, floorplan, Vt,
+# unknown values and scan shift through every chain of each level's placed
+# and final layout.
 project-checks:
 	@status=0; \
-	$(MAKE) flat-timing FLAT_TOP=gavotte_metal FLAT_TILE=gavotte_tile_recovered FLAT_TAG=_metal || status=1; \
-	$(MAKE) test-flat-timing FLAT_TOP=gavotte_metal FLAT_TILE=gavotte_tile_recovered || status=1; \
-	$(MAKE) check-base || status=1; \
-	$(MAKE) case-check-base || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) flat-timing FLAT_TOP=gavotte_recovered FLAT_TILE=gavotte_tile_recovered FLAT_TAG=_recovered || status=1; \
+	$(MAKE) test-flat-timing || status=1; \
+	$(MAKE) check-release-views || status=1; \
+	$(MAKE) case-check-release-views || status=1; \
 	$(MAKE) check-goal-reference || status=1; \
 	$(MAKE) case-goal-reference-stale || status=1; \
 	$(MAKE) case-goal-reference-unreadable || status=1; \
@@ -318,18 +280,30 @@ project-checks:
 	$(MAKE) scan-shift SCAN_LEVEL=gavotte_tile || status=1; \
 	$(MAKE) scan-shift SCAN_LEVEL=gavotte || status=1; \
 	$(MAKE) scan-shift SCAN_LEVEL=gavotte_tile SCAN_STAGE=final SCAN_SUFFIX=_recovered || status=1; \
-	$(MAKE) scan-shift SCAN_LEVEL=gavotte SCAN_STAGE=final SCAN_SUFFIX=_recovered SCAN_TOP_SUFFIX=_metal || status=1; \
+	$(MAKE) scan-shift SCAN_LEVEL=gavotte SCAN_STAGE=final SCAN_SUFFIX=_recovered || status=1; \
 	exit $$status
 
-# The whole flow from a clean build: both levels to GDS from release 1.2's
-# RTL, the recovery ECO, the metal-only change, the hand-off views, the
-# sign-off command on every configuration and the project's own checks.
-# Every step runs; the target fails if any did.
+# The tile is release 1.3's: its routed DEF and GDS, closed and recovered,
+# and its hand-off views must equal that release's byte for byte, as must
+# the top's hand-off abstract and pin table. A stale sum must fail.
+RELEASE_SUMS := flow/release_1.3.sha256
+check-release-views: $(TILE)/final.def $(TILE)/final.gds recover-tile handoff
+	sed 's#  build/#  $(BUILD_ROOT)/#' $(RELEASE_SUMS) | sha256sum --check
+
+case-check-release-views: $(TILE)/final.def
+	@mkdir -p $(CHECKS)/cases
+	grep '  build/gavotte_tile/final.def' $(RELEASE_SUMS) | sed 's#^.#0#; s#  build/#  $(BUILD_ROOT)/#' \
+	  > $(CHECKS)/cases/stale_release_views.sha256
+	$(call expect_failure,check-release-views-stale,sha256sum --check $(CHECKS)/cases/stale_release_views.sha256,FAILED)
+
+# The whole flow from a clean build: both levels to GDS from rtl/, the
+# recovery ECO, the hand-off views, the sign-off command on every
+# configuration and the project's own checks. Every step runs; the target
+# fails if any did.
 signoff:
-	rm -rf $(BASE_RTL) $(TILE) $(TOP) $(RECOVER_TILE) $(RECOVER_TOP) $(METAL) $(SIGNOFF_OUT) $(HANDOFF) $(VT_MEASURED)
+	rm -rf $(TILE) $(TOP) $(RECOVER_TILE) $(RECOVER_TOP) $(SIGNOFF_OUT) $(HANDOFF) $(VT_MEASURED)
 	$(MAKE) layout
 	$(MAKE) recover
-	$(MAKE) metal
 	$(MAKE) handoff
 	@status=0; \
 	$(MAKE) signoff-runs || status=1; \

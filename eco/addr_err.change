@@ -2,7 +2,9 @@
 # addr_err.change : SLVERR at unmapped addresses, ADDR_ERR, ID revision 2
 # ============================================================================
 # Edits for eco/metal_eco.tcl on the recovered top of release 1.2; net and
-# cell names are those of that database. The RTL change is addr_err.patch.
+# cell names are those of that database. It is the record of release 1.3;
+# its RTL change is in rtl/ from release 2.0 on, and release 1.3 is rebuilt
+# from its own commit, which also holds addr_err.patch.
 # Spare flops give QN alone, so the new registers' outputs (qn) are
 # inverted and the logic is written for that. AO22 with its B pair left on
 # the tie serves as AND2, AO22, AO21 and OAI21 with paired inputs as OR2 or

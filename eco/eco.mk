@@ -19,11 +19,13 @@ RECOVER_TOP       ?= $(BUILD_ROOT)/gavotte_recovered
 # 5 ps of the flow's own setup repair. Its earlier 20 ps covered a flat
 # reading 15 to 20 ps below its own run, which was the router's timer (r11);
 # flat timing in OpenSTA reads each tile's own slack, and the recovered tile
-# of release 1.1 timed 2.4 ps above its margin at sign-off. The top keeps 30
-# because its closed layout timed 10 ps better in the recovery's session
-# than at sign-off.
+# of release 1.1 timed 2.4 ps above its margin at sign-off. The top takes
+# the same 5 ps, since it reads the sign-off's own extraction of the closed
+# top and leaves out the router's delay for gate inputs that switch
+# together: its closed and recovered layouts of run r17 then read within
+# 0.4 ps of the sign-off's setup.
 TILE_SETUP_MARGIN ?= 5
-TOP_SETUP_MARGIN  ?= 30
+TOP_SETUP_MARGIN  ?= 5
 HOLD_MARGIN       ?= 8
 
 RECOVER_TILE_ENV = BUILD=$(RECOVER_TILE) LEVEL=gavotte_tile SDC=constraints/gavotte_tile_func.sdc \
@@ -55,10 +57,23 @@ $(RECOVER_TILE)/final.gds: $(RECOVER_TILE)/gds.hash
 
 # ---------------------------------------------------------------- top
 # The top is timed with the recovered tile's views and merged with its GDS.
-$(eval $(call hashed,$(RECOVER_TOP)/recover.hash,$(RECOVER_TOP_FROM)/final.odb $(RECOVER_TILE_VIEW_FILES) $(TOP_SDC) $(FLOW_LIB) eco/recover.tcl,$(TOP_SETUP_MARGIN) $(HOLD_MARGIN)))
+# Its parasitics are the sign-off's extraction of the closed top, from the
+# sign-off's parasitics step on that top alone. A Vt swap moves no wire, so
+# they serve the recovered top as well.
+RECOVER_TOP_PARASITICS := $(BUILD_ROOT)/signoff/gavotte_closed_parasitics
+RECOVER_TOP_SPEF       := $(RECOVER_TOP_PARASITICS)/parasitics/SS.spef
+
+$(eval $(call hashed,$(RECOVER_TOP_PARASITICS).hash,$(RECOVER_TOP_FROM)/final.def $(TILE_VIEW_FILES) signoff/gavotte.toml))
+$(RECOVER_TOP_SPEF): $(RECOVER_TOP_PARASITICS).hash
+	@mkdir -p $(RECOVER_TOP_PARASITICS)
+	signoff run signoff/gavotte.toml --only parasitics --out $(RECOVER_TOP_PARASITICS) -j 4 \
+	  > $(RECOVER_TOP_PARASITICS).log 2>&1 || { tail -20 $(RECOVER_TOP_PARASITICS).log; false; }
+	@test -s $@
+
+$(eval $(call hashed,$(RECOVER_TOP)/recover.hash,$(RECOVER_TOP_FROM)/final.odb $(RECOVER_TOP_SPEF) $(RECOVER_TILE_VIEW_FILES) $(TOP_SDC) $(FLOW_LIB) eco/recover.tcl $(LAYOUT_HOOKS)/gavotte_recover.tcl,$(TOP_SETUP_MARGIN) $(HOLD_MARGIN)))
 $(RECOVER_TOP)/final.odb: $(RECOVER_TOP)/recover.hash
 	$(call timed,$(RECOVER_TOP),recover,$(RECOVER_TOP_ENV) RECOVER_FROM=$(RECOVER_TOP_FROM)/final.odb \
-	  $(BOTH_CORNERS) $(call layout,eco/recover.tcl))
+	  RECOVER_SPEF=$(RECOVER_TOP_SPEF) $(BOTH_CORNERS) $(call layout,eco/recover.tcl))
 $(RECOVER_TOP)/final.def: $(RECOVER_TOP)/final.odb ;
 
 $(eval $(call hashed,$(RECOVER_TOP)/gds.hash,$(RECOVER_TOP)/final.odb $(RECOVER_TILE)/final.gds $(FLOW_LIB) flow/gds.tcl scripts/merge_gds.py))

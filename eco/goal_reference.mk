@@ -31,7 +31,6 @@ goal_reference = python3 scripts/check_goal_reference.py --config $(1) --closed-
 check-goal-reference: $(GOAL_TOP_REPORT)
 	@status=0; \
 	$(call goal_reference,signoff/gavotte_recovered.toml,$(GOAL_TOP_REPORT),$(GOAL_TOP_REFERENCE)) || status=1; \
-	$(call goal_reference,signoff/gavotte_metal.toml,$(GOAL_TOP_REPORT),$(GOAL_TOP_REFERENCE)) || status=1; \
 	$(call goal_reference,signoff/gavotte_tile_recovered.toml,$(GOAL_TILE_REPORT),$(GOAL_TILE_REFERENCE)) || status=1; \
 	exit $$status
 

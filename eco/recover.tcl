@@ -12,15 +12,26 @@ read_db $::env(RECOVER_FROM)
 # ---------------------------------------------------------------- modes
 # Both modes are timed in one session at both corners. The functional mode
 # takes the corners of read_views and the shift mode gets scenes of its own,
-# made ahead of the extraction because later scenes get no parasitics. The
-# SDC files are read behind it, since their port budgets count from the mean
-# clock arrival, which the wires move by a few ps at the top.
+# made ahead of the parasitics because later scenes get none. The SDC files
+# are read behind them, since their port budgets count from the mean clock
+# arrival, which the wires move by a few ps at the top.
 set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty [corner_libraries slow]
 define_scene shift_fast -mode shift -liberty [corner_libraries fast]
 source $platform/setRC.tcl
-extract_timing_parasitics $platform/rcx_patterns.rules
+
+# The top reads the sign-off's own extraction of its closed layout, made
+# apart from this session. The router's extraction gave its nets 16 % more
+# capacitance (median) and its clock nets less, which read the closed top's
+# setup 7 ps worse at SS and 11 ps better at FF than the sign-off did (run
+# r17). A Vt swap leaves every wire as it was, so one file serves throughout.
+if {[info exists ::env(RECOVER_SPEF)]} {
+  read_spef $::env(RECOVER_SPEF)
+} else {
+  extract_timing_parasitics $platform/rcx_patterns.rules
+}
+run_hook $::env(LEVEL)_recover
 
 set ::clock_tree_built 1
 proc read_mode {mode} {

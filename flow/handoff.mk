@@ -3,11 +3,11 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- sources
-# The databases handed off: the leakage-recovered tile (eco/eco.mk) and the
-# top after its metal-only change (eco/metal.mk), both read first. Others are
-# handed off by naming them, such as HANDOFF_TOP=$(RECOVER_TOP).
+# The databases handed off are the leakage-recovered levels (eco/eco.mk),
+# both read first. Others are handed off by naming them, such as
+# HANDOFF_TOP=$(TOP).
 HANDOFF_TILE ?= $(RECOVER_TILE)
-HANDOFF_TOP  ?= $(METAL)
+HANDOFF_TOP  ?= $(RECOVER_TOP)
 
 HANDOFF      := $(BUILD_ROOT)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs

@@ -71,7 +71,7 @@ record() {
 
 # ---------------------------------------------------------------- steps
 # Bench, coverage and mutants of both draws, side by side
-signoff_run design-top run signoff/gavotte_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gavotte_metal -j 7 &
+signoff_run design-top run signoff/gavotte.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gavotte -j 7 &
 signoff_run design-tile run signoff/gavotte_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gavotte_tile -j 7 &
 wait
 collect design-top

@@ -27,7 +27,7 @@ TILE_TRIAL_RTL_FILES := $(addprefix $(TILE_TRIAL_RTL)/,$(notdir $(TILE_TRIAL_SOU
 # ---------------------------------------------------------------- release copy
 # The released tile is copied, never built from here, so that a trial cannot
 # start the flow. A copy is renewed only when the release differs, and its
-# DEF and GDS must carry release 1.2's sums.
+# DEF and GDS must carry the sums of releases 1.2 to 2.0, which share the tile.
 TILE_TRIAL_SNAPSHOT_FILES := $(addprefix $(TILE_TRIAL_SNAPSHOT)/,final.odb final.def final.gds \
                                $(addprefix views/,gavotte_tile.lef gavotte_tile_ss.lib gavotte_tile_ff.lib gavotte_tile_tt.lib))
 
@@ -36,8 +36,8 @@ $(TILE_TRIAL_SNAPSHOT)/%: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(TILE_TRIAL_RELEASED)/$* $@ || cp $(TILE_TRIAL_RELEASED)/$* $@
 
-$(TILE_TRIAL_SNAPSHOT)/checked: $(TILE_TRIAL_SNAPSHOT_FILES) eco/release_1.2.sha256
-	grep -E '  build/gavotte_tile_recovered/final\.(def|gds)$$' eco/release_1.2.sha256 \
+$(TILE_TRIAL_SNAPSHOT)/checked: $(TILE_TRIAL_SNAPSHOT_FILES) flow/release_1.3.sha256
+	grep -E '  build/gavotte_tile_recovered/final\.(def|gds)$$' flow/release_1.3.sha256 \
 	  | sed 's#  build/gavotte_tile_recovered/#  $(TILE_TRIAL_SNAPSHOT)/#' | sha256sum --check
 	touch $@
 
