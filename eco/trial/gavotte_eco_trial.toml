@@ -16,24 +16,26 @@ related_clocks = [["core_clk", "axil_clk"]]
 scratch = "/var/cache/gavotte-eco"
 design  = "eco/trial/design.json"
 
-# The trial runs frozen, equiv and rtl alone. The testbench reads COLUMN_STEP
-# as zero after reset, which the patched RTL no longer gives, so the bench
-# and every check that runs it (gatesim, coverage, mutants) would fail by
-# design and are not run.
+# The trial runs the checks that judge the layout and its netlist (frozen,
+# equiv, rtl, slack, clocks). The bench and every check that runs it
+# (gatesim, coverage, mutants) judge the design, which the trial changes only
+# to exercise the stage, so they are not run.
 [files]
 synth = "$scratch/synth/synth.v"
-def   = "$scratch/read_back_inverted/final.def"
-gds   = "$scratch/read_back_inverted/final.gds"
+def   = "$scratch/irq_late/final.def"
+gds   = "$scratch/irq_late/final.gds"
 
 # ---------------------------------------------------------------- frozen
 # The start is a copy of the released top's DEF, taken by the trial before
-# the change. A spare inverter is wired in by metal and vias alone, and no
-# cell is added, removed, resized or moved. The netlist and the logic change
-# by design, so they are left out.
+# the change. A spare flop and gates are wired in by metal and vias alone,
+# and no cell is added, removed, resized or moved. The netlist and the logic
+# change by design, so they are left out. The spare flop leaves its tie for
+# a leaf of core_clk's tree, which the clock tree check counts as a changed
+# sink.
 [frozen]
 start  = "$scratch/released/final.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "metal-only ECO on spare cells of the released top, eco/metal_eco.tcl with eco/trial/read_back_inverted.change"
+reason = "metal-only ECO on spare cells of the released top, eco/metal_eco.tcl with eco/trial/irq_late.change"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

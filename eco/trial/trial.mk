@@ -15,7 +15,7 @@ ECO_REACH         ?= 40
 ECO_SNAPSHOT := $(ECO_TRIAL)/released
 ECO_RTL      := $(ECO_TRIAL)/rtl
 ECO_SYNTH    := $(ECO_TRIAL)/synth
-ECO_CHANGED  := $(ECO_TRIAL)/read_back_inverted
+ECO_CHANGED  := $(ECO_TRIAL)/irq_late
 ECO_REFUSED  := $(ECO_TRIAL)/needs_new_cell
 ECO_SIGNOFF  := $(ECO_TRIAL)/signoff
 
@@ -37,11 +37,11 @@ $(ECO_SNAPSHOT)/%: FORCE
 	@cmp -s $(call eco_source,$*) $@ || cp $(call eco_source,$*) $@
 
 # ---------------------------------------------------------------- changed RTL
-# The trial changes release 1.2's RTL, which the base layouts are built from.
-$(ECO_RTL)/patched: $(BASE_RTL_FILES) eco/trial/read_back_inverted.patch
+# The trial changes a copy of rtl/, the frozen RTL of the release.
+$(ECO_RTL)/patched: $(RTL_FILES) eco/trial/irq_late.patch
 	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
-	cp $(BASE_RTL_FILES) $(ECO_RTL)/
-	patch -p1 -d $(ECO_TRIAL) < eco/trial/read_back_inverted.patch
+	cp $(RTL_FILES) $(ECO_RTL)/
+	patch -p1 -d $(ECO_TRIAL) < eco/trial/irq_late.patch
 	touch $@
 
 $(ECO_SYNTH)/synth.v: $(ECO_RTL)/patched $(TOP_SDC) tools/synth.tcl
@@ -58,9 +58,9 @@ $(ECO_TRIAL)/design.json: eco/trial/design.json
 ECO_ENV = LEVEL=gavotte SDC=constraints/gavotte_func.sdc TILE_VIEWS=$(ECO_SNAPSHOT)/tile \
           THREADS=$(ECO_THREADS) ECO_REACH=$(ECO_REACH) ECO_FROM=$(ECO_SNAPSHOT)/final.odb
 
-$(ECO_CHANGED)/final.odb: $(ECO_SNAPSHOT_FILES) eco/metal_eco.tcl eco/trial/read_back_inverted.change $(FLOW_LIB)
+$(ECO_CHANGED)/final.odb: $(ECO_SNAPSHOT_FILES) eco/metal_eco.tcl eco/trial/irq_late.change $(FLOW_LIB)
 	@mkdir -p $(@D)
-	$(call timed,$(@D),eco,$(ECO_ENV) $(BOTH_CORNERS) BUILD=$(@D) ECO_CHANGE=eco/trial/read_back_inverted.change \
+	$(call timed,$(@D),eco,$(ECO_ENV) $(BOTH_CORNERS) BUILD=$(@D) ECO_CHANGE=eco/trial/irq_late.change \
 	  $(call layout,eco/metal_eco.tcl))
 $(ECO_CHANGED)/final.def: $(ECO_CHANGED)/final.odb ;
 
@@ -72,9 +72,11 @@ $(ECO_CHANGED)/final.gds: $(ECO_CHANGED)/final.odb $(ECO_SNAPSHOT)/tile/final.gd
 
 # ---------------------------------------------------------------- targets
 # The changed layout against the release (frozen), the resynthesised netlist
-# (equiv) and the patched RTL (rtl).
+# (equiv), the patched RTL (rtl), and the timing and clock tree of the
+# changed layout (slack, clocks).
+ECO_CHECKS ?= frozen,equiv,rtl,slack,clocks
 eco-trial: $(ECO_CHANGED)/final.def $(ECO_CHANGED)/final.gds $(ECO_SYNTH)/synth.v $(ECO_TRIAL)/design.json
-	@signoff run eco/trial/gavotte_eco_trial.toml --only frozen,equiv,rtl --out $(ECO_SIGNOFF) -j $(ECO_THREADS) \
+	@signoff run eco/trial/gavotte_eco_trial.toml --only $(ECO_CHECKS) --out $(ECO_SIGNOFF) -j $(ECO_THREADS) \
 	  -D scratch=$(ECO_TRIAL) -D design=$(ECO_TRIAL)/design.json > $(ECO_TRIAL)/signoff.log 2>&1; status=$$?; \
 	  grep -hE "^ *(PASS|FAIL|ERROR) |^SIGNOFF" $(ECO_TRIAL)/signoff.log || tail -20 $(ECO_TRIAL)/signoff.log; exit $$status
 
