@@ -35,6 +35,7 @@ gds   = "$scratch/irq_late/final.gds"
 [frozen]
 start  = "$scratch/released/final.def"
 keep   = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_SDFHx1_137"]
 reason = "metal-only ECO on spare cells of the released top, eco/metal_eco.tcl with eco/trial/irq_late.change"
 
 # ---------------------------------------------------------------- modes
