@@ -288,6 +288,8 @@ project-checks:
 # the top's hand-off abstract and pin table. A stale sum must fail.
 RELEASE_SUMS := flow/release_1.3.sha256
 check-release-views: $(TILE)/final.def $(TILE)/final.gds recover-tile handoff
+	@mkdir -p $(CHECKS)/release_views
+	tail -n +2 $(HANDOFF)/gavotte/gavotte_pins.rst > $(CHECKS)/release_views/gavotte_pins_body.rst
 	sed 's#  build/#  $(BUILD_ROOT)/#' $(RELEASE_SUMS) | sha256sum --check
 
 case-check-release-views: $(TILE)/final.def
