@@ -30,6 +30,13 @@ worked concrete cases through them (findings RV-1 to RV-18). The interface
 specification was corrected where a finding held, and each finding names
 the bench run or sign-off check that covers it in run r21.
 
+Release 2.0's plan for the top (its clock tree, hold repair and leakage
+recovery, sections 7.2, 7.3 and 8.1) was reviewed by a reader new to the
+design, who had the requirements, those sections, the integration notes
+and the flow's scripts, and worked concrete cases through them (findings
+RW-1 to RW-13). Each finding names the layout of run r22 or the release
+run that covers it.
+
 The end columns, the SRAM clocks and the repair after global routing were
 reviewed later from the requirements and the changed specification alone
 (findings EC-1 to EC-10), and each was then answered in the specification
@@ -712,3 +719,132 @@ both corners, and are estimates.
        of a request already acted on.
      - Read of the specification only.
      - answered in the specification
+   * - RW-1
+     - The first plan mended input ends at the pin with a 25 ps setup floor
+       and left the rest to the router's repair, which inserts at the pin or
+       on shared branches and could still take setup at SS.
+     - serious
+     - Hold is mended on the branch of each pin that misses, and port paths
+       only on the extraction after detailed routing, as an incremental
+       change before the router's repair (specification 7.3). The router's
+       repair keeps 10 ps of setup and its buffers.
+     - Layouts run1 to run9 with the sign-off's slack check (run r22);
+       release run r23.
+     - passed, run r22: the valid inputs' paths went from +16.9 ps (router
+       cells at the pin, run6) to +56.4 ps (run8); 58 cells were left to
+       the router
+   * - RW-2
+     - A cell at D also delays the valid input on the enable multiplexer's
+       select, which is setup-critical at SS while the data bit is
+       hold-critical at FF.
+     - moderate
+     - The branch is the input of the gate ahead of the pin on the
+       hold-critical path (the data bit's multiplexer input), past buffers
+       and inverters.
+     - run r22 (run6 against run8), OpenSTA reports of the sign-off's
+       database.
+     - passed, run r22
+   * - RW-3
+     - The sink repair took every end from the non-clock inputs, scan_en
+       included, which the sign-off never times.
+     - serious
+     - scan_en is left out of the branch repair at every stage; its hold
+       stays constrained in the flow's own timing.
+     - Branch repair counts in the stage logs (run r22).
+     - passed, run r22
+   * - RW-4
+     - No stage aimed at the +45 ps goal.
+     - serious
+     - The goal is met by taking the hold cells off the setup-critical
+       branches, not by a larger margin: the routed repair keeps 10 ps and
+       the sign-off read +56.4 ps.
+     - Sign-off slack check on run8 and the release run.
+     - passed, run r22 (+56.4 ps); release figures in run r23
+   * - RW-5
+     - The port budgets' register moves between stages, and the sign-off
+       takes one at each corner where the flow takes one for both.
+     - moderate
+     - Every stage writes its register and offset from the mean at each
+       corner. Port hold is mended only on the extraction, where the
+       register sits within 3 ps of the mean.
+     - Stage reports of run8 (run r22, table 2.1).
+     - open: the flow's register lies 2.7 ps after the FF mean, so the
+       sign-off read input hold at FF 4.5 to 5.3 ps below the flow
+       (+1.35 ps at sign-off); listed as a weakness
+   * - RW-6
+     - A 5 ps recovery margin is unsafe while the recovery reads setup on
+       the router's extraction.
+     - serious
+     - The recovery reads the sign-off's own extraction of the closed top
+       and leaves the router's joint-input delay out (specification 8.1).
+     - Recovery at 5 ps on release 1.2's closed top and on run9, each
+       judged by the sign-off's slack check.
+     - passed, run r22: 5.17 ps and 5.26 ps at sign-off
+   * - RW-7
+     - A change to the recovery script could change the tile.
+     - moderate
+     - The SPEF and the joint-input hook apply to the top alone.
+     - make check-release-views.
+     - passed in the development build; release run r23
+   * - RW-8
+     - The east end's port registers sit near the port-skew limit, and a
+       spare flop on an east leaf adds load.
+     - moderate
+     - The region report gives port registers against the mean and leaves'
+       sinks by region; the ECO trial puts a spare flop on a leaf and runs
+       the clock check.
+     - Clock check on run8 (run r22); ECO trial (run r23).
+     - passed, run r22: port registers within 27.0 ps of the mean at SS;
+       trial in run r23
+   * - RW-9
+     - axil_clk is aligned to core_clk at SS only, so crossings lose setup
+       at SS and hold at FF.
+     - moderate
+     - None in this release: the crossings' worst setup reads +75.2 ps
+       (axil reset into u_regs) and their hold passes. The chain is sized
+       on placement estimates of core_clk's tree, which read it about 60 ps
+       slower at SS than the routed top, so axil_clk's registers arrive
+       74.9 ps after core_clk's mean at SS and 22.3 ps at FF (38 and 20 ps
+       later than in release 1.3).
+     - Sign-off slack check of run8; region report (run r22); hand-off
+       Liberty (integration notes, section 3).
+     - open as a weakness; no change to the delay chain
+   * - RW-10
+     - Specification 6.6 asks the next base for a spare cluster inside the
+       read multiplexer and more AND2, OR2 and AO21 in the focus clusters.
+     - moderate
+     - Not done: the cluster mix is shared with the tile, which stays
+       byte-equal, and a top-only mix was not built. Section 6.6 says so.
+     - Spare-cell report of the release run.
+     - open
+   * - RW-11
+     - The chain table changes with the two new flops, and the lockup
+       latch's chain is decided by placement.
+     - moderate
+     - The integration notes take the chain table of release 2.0's
+       placement. Release 1.2's base had the latch in chain 8 where the
+       notes said chain 7; release 2.0 has it in chain 7.
+     - Scan shift through every chain, placed and final (run r23).
+     - answered in the notes; scan shift in run r23
+   * - RW-12
+     - Which top views stay for the integrator and which change.
+     - moderate
+     - The top's abstract and pin table are held to release 1.3's sums
+       (make check-release-views); the netlist, SPEF, Liberty and the SDC's
+       reference names are written again and listed in the integration
+       notes.
+     - make check-release-views, hand-off manifest (run r23).
+     - release run r23
+   * - RW-13
+     - Reports that mislead: a net count of routed hold cells, the clock
+       stage's hold summary without port paths, a final report on an SDC
+       read before the repair, one reference for both corners, spare flops
+       dropped from the region report.
+     - minor
+     - The routed repair's cells are counted added and removed by name; the
+       final references are read after a new SDC read; the references
+       report both corners' offsets; the region report keeps spare flops.
+       The clock stage's summary still leaves port hold out, as its session
+       does.
+     - Stage reports of run8.
+     - answered

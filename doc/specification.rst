@@ -696,11 +696,13 @@ the spine, section 6.7). The change used every AND2, AO21, AO22 and NOR2
 of the two nearer clusters and some of the third's, while the XOR2s, BUFx2s
 and inverters stayed free. The read multiplexer of the register interface had
 15 ps of setup slack at SS, and its nearest spares lie 10 to 15 um from it,
-so one gate on its path cost about 50 ps. The next base layout therefore
-needs a cluster inside the register interface's read multiplexer, twice the
-AND2, OR2 and AO21 in the focus clusters in place of XOR2 and BUFx2, and
-some 70 ps of setup margin on the paths from the read address into
-read_data.
+so one gate on its path cost about 50 ps. A later base layout would
+therefore gain from a cluster inside the register interface's read
+multiplexer, twice the AND2, OR2 and AO21 in the focus clusters in place of
+XOR2 and BUFx2, and some 70 ps of setup margin on the paths from the read
+address into read_data. Release 2.0's base keeps the mix above, which the
+tile shares and which must stay byte-equal there, and every spare of both
+levels is free again in it. A mix of the top's own was not built.
 
 6.7 Metal-only changes
 ----------------------
@@ -708,15 +710,20 @@ read_data.
 A functional fix after tape-out is made on the released routed database of
 the level, which is the leakage-recovered one that was handed off, never by
 a new run of the flow. The flow is deterministic, so make rebuilds that
-database exactly. Once the fix is in rtl/, the base is rebuilt from the
-release's RTL recovered from rtl/: make copies rtl/ to build/base_rtl,
-applies the fix's patch (eco/addr_err.patch for release 1.3) in reverse,
-and checks every file against the release's sums (eco/release_1.2.sha256).
-Both levels are synthesized from that copy, which is hashed on the files'
-content under their names in rtl/, so the copy's folder does not enter the
-stages' hashes. make check-base compares the rebuilt routed DEF
-and GDS of all four base databases with the release's sums, byte for byte.
-The changed RTL in rtl/ is synthesized again for the equivalence checks.
+database exactly from the release's commit. rtl/ stays the frozen RTL of
+the release, so that make keeps rebuilding its base. The fix's RTL and test
+changes are a patch in eco/, which make applies to a copy of rtl/ (and of
+the bench, where the patch changes it) in the stage's own folder. That copy
+is synthesized for the equivalence checks and runs the bench of the
+change's sign-off configuration, which also holds a [frozen] table against
+the released database and the level's limits. The fix joins rtl/ only with
+the next base layout.
+
+Release 1.3 kept its change in rtl/ and rebuilt release 1.2's base from a
+copy with the patch taken back out, checked by sums. Release 2.0 is that
+next base layout, so rtl/ is again the frozen RTL and eco/addr_err.change
+stays as the record of release 1.3's edits, whose names are those of
+release 1.2's recovered top. Release 1.3 is rebuilt from its own commit.
 
 The netlist change is written as a short list of edits (eco/addr_err.change
 for release 1.3), each with its reason. An edit moves an existing pin to
@@ -746,9 +753,9 @@ counts them as changed clock sinks. The stage's summary gives the spares used
 and left by kind, each flop's clock leaf, the rerouted nets with their
 length before and after, and setup and hold at both corners through the
 moved pins before and after the change, through each spare used and at each
-new flop's data pin. In make, the change of release 1.3 is the stage
-build/gavotte_metal after the recovery (eco/metal.mk), and its sign-off
-configuration is signoff/gavotte_metal.toml, the release's top.
+new flop's data pin. The trial of the stage on the released top
+(make eco-trial) works in a scratch folder outside build/ and changes
+nothing in the release.
 
 The tile has one master, so a tile fix changes all sixteen tiles. The top
 is then timed, checked and signed off again on the changed tile's views and
@@ -819,6 +826,74 @@ beside the SRAM inputs from 4,742 to 2 (runs r10 and r11). Of those left,
 a minimum delay of 0, 763 on paths from the tiles and 655 between the
 spine's own registers.
 
+7.2 Core clock tree
+-------------------
+
+core_clk's tree below the trunk is built in one pass with a skew bound of
+30 ps, for the sixteen tile clock pins and the spine's registers, and axil_clk
+gets a tree of its own behind a chain of delay buffers that brings its
+registers to the mean arrival of the core registers at SS. Leaves drive at
+most 24 registers. The tree builder keeps part of the bound for routing, and
+routing then spreads the arrivals further, mostly between the west end,
+which the tree reaches back from the centre, and the centre itself.
+
+The arrivals are reported by region and by unit at both corners
+(scripts/clock_regions.tcl), for the placed tree on estimated wires and for
+the routed top on the extraction. The regions are fifths of the die along
+the spine, the outer two holding the end columns and the outermost tile
+columns, and the tiles count with their own insertion delay from their view.
+The report also gives each clock's port registers against the mean arrival
+that the port budgets count from, and the leaves' sinks by region. The
+sign-off's clock figures count the top's own registers only, so a tile's
+inside is seen only in this report and in flat timing.
+
+In release 1.2 the east end (u_wbuf0, u_wbuf1, u_weight_collect and
+u_stream_out) arrived 50 to 60 ps later than in release 1.1 (run r18). The
+tree's settings were the same. The release 2.0 layout is checked against
+that with the region report, and a spare flop that later joins an east leaf
+adds its pin to a leaf of at most 24 sinks.
+
+7.3 Port budgets and hold repair
+--------------------------------
+
+The port budgets count from the register whose clock arrival lies nearest
+the mean arrival of its clock's registers (section 8 of the integration
+notes). That choice depends on the parasitics that are loaded when the SDC is
+read. On placement parasitics the clock stage took a register 22 ps early at
+SS against the routed layout's, and on the global routes' estimates the
+capture clocks of the input registers lie late against it, so that paths
+from input ports read hold up to 60 ps lower at FF than on the extraction
+(runs r18 and r22). Only the extraction after detailed routing gives the
+sign-off's reference within a few picoseconds. Hold on port paths is
+therefore left out of the clock stage's repair and the route stage's
+repair before detailed routing, and is mended on the extraction.
+
+Hold is mended on the branch of each register pin that misses: the input of
+the gate ahead of the pin through which its hold-critical path comes,
+passing buffers and inverters, since every path to the pin runs through
+them. A cell on the pin itself or on a branch that other pins share also
+slows paths that are setup-critical at SS and not hold-critical at FF. On
+the enable multiplexer in front of each H-stream register the valid input
+drives the select and is the setup-critical path at SS, while the data bit
+is the hold-critical one at FF. In release 1.2 a 61 ps cell on a ten-load
+branch and the router's own cells at the pin took the worst input path to
++21.9 ps (run r18). Each branch takes the smallest delay cells (HB1 to HB4)
+that bring its pin to the hold margin of 5 ps at both corners, up to four,
+and only while each cell gains hold at the pin and the setup slack through
+the branch stays above a floor (25 ps before detailed routing, 10 ps on the
+extraction). Cells placed before routing stand a quarter of the way from
+the gate toward the driver of the branch's net, because the rows beside the
+east SRAMs' pins have no room for a cell per bit.
+
+The stages then run as follows. The clock stage mends hold on the
+register-to-register paths. The route stage mends them again on the global
+routes. After detailed routing, the top is extracted, the SDC is read on
+the extraction, and hold is mended on the branches of every pin, port paths
+included. The new cells take legal places, and only the nets of the new and
+moved cells are routed again. The router's own repair on the exact
+extraction then closes what is left, padding only ends that miss, with
+10 ps of setup kept and without taking out buffers.
+
 8 Test and Vt
 =============
 
@@ -838,6 +913,30 @@ lost during shift. Scan does not test the SRAMs. Clock
 gates are ICG cells behind a wrapper with SE tied to scan_en. SLVT cells are at
 most 25% of the cells of every level, and after leakage recovery RVT cells are
 at least 30% of the cells of each tile and of the top.
+
+8.1 Leakage recovery
+--------------------
+
+Each routed level is recovered by Vt swaps alone (eco/recover.tcl): a cell
+goes to its higher-Vt twin of the same footprint where
+setup at SS stays above a margin and hold stays at or above 8 ps, in both
+modes at SS and FF in one session. Clock tree cells and spare cells stay as
+they are, and no wire moves. The recovery's goal is that the recovered
+level's own-cell leakage at TT on the workload is at most half of that of
+the closed level of the same build (the SRAMs' own leakage aside at the top).
+
+The margin is what separates the recovery's reading of setup from the
+sign-off's. The tile keeps 5 ps. The top kept 30 ps from release 1.0 on,
+because its recovery read setup apart from the sign-off. Two causes made
+that gap (run r22): the router's extraction gives the top's nets about 16%
+more capacitance than the sign-off's, and the router's timer adds a delay
+where inputs of one gate share a net and switch together, which the
+sign-off's timer leaves out (6 ps on one path of the top). The top's
+recovery therefore reads the sign-off's own extraction of the closed top,
+from the sign-off's parasitics step on that top, and leaves the joint-input
+delay out. It then reads release 1.2's closed top within 0.4 ps of the
+sign-off at SS and FF, before and after the swaps, and the top takes the
+tile's 5 ps.
 
 9 Size and throughput
 =====================
