@@ -145,7 +145,7 @@ $(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 # ---------------------------------------------------------------- targets
 .PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
         check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks release test-flat-timing \
-        check-release-views case-check-release-views FORCE
+        check-release-views case-check-release-views clock-regions FORCE
 
 all: tile top
 tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
@@ -187,6 +187,20 @@ include eco/goal_reference.mk
 include flow/handoff.mk
 include eco/trial/trial.mk
 include eco/trial_tile/trial_tile.mk
+
+# ---------------------------------------------------------------- clock report
+# core_clk's arrival by region and unit on the placed tree and the routed
+# tops (specification 7.2)
+CLOCK_REPORTS := $(BUILD_ROOT)/reports
+clock_regions = $(call timed,$(CLOCK_REPORTS),clock_regions_$(1),LEVEL=gavotte SDC=constraints/gavotte_func.sdc \
+                BUILD=$(CLOCK_REPORTS) TILE_VIEWS=$(3) CORNERS="slow fast" CLOCK_DB=$(2) CLOCK_ESTIMATE=$(4) \
+                CLOCK_OUT=$(CLOCK_REPORTS)/clock_regions_$(1).txt $(call layout,scripts/clock_regions.tcl))
+
+clock-regions: $(TOP)/clock.odb $(TOP)/final.odb $(RECOVER_TOP)/final.odb $(TILE_VIEW_FILES) $(RECOVER_TILE_VIEW_FILES)
+	@mkdir -p $(CLOCK_REPORTS)
+	$(call clock_regions,placed_tree,$(TOP)/clock.odb,$(TILE)/views,placement)
+	$(call clock_regions,closed,$(TOP)/final.odb,$(TILE)/views,extract)
+	$(call clock_regions,recovered,$(RECOVER_TOP)/final.odb,$(RECOVER_TILE)/views,extract)
 
 # ---------------------------------------------------------------- sign-off
 # Flat timing of both levels from the sign-off outputs, each mode and corner.

@@ -59,8 +59,8 @@ beside it. The later commits change documents and run records only.
 | tests/cases/ | test inputs written for this project, with their generators, and bad inputs of the project's checks |
 | tests/mutants/, tests/formal/ | surviving mutants as patches, and the formal runs behind them |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, scan, placement, clock and ECO scripts by level, and the hand-off |
-| eco/ | leakage-recovery ECO on the routed databases; the metal-only ECO stage on spare cells, release 1.3's change (addr_err.patch, addr_err.change), release 1.2's sums, and the trials on the top (eco/trial/) and the tile (eco/trial_tile/) |
+| flow/ | floorplan, scan, placement, clock and ECO scripts by level, the hand-off, and release 1.3's sums of the views that release 2.0 keeps |
+| eco/ | leakage-recovery ECO on the routed databases; the metal-only ECO stage on spare cells, release 1.3's change as its record (addr_err.change), and the trials on the top (eco/trial/) and the tile (eco/trial_tile/) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | scripts/ | the project's own checks and generators |
@@ -87,11 +87,12 @@ shift of both levels, and ends with a pass and fail count. Other targets:
 | `make layout` | both levels from RTL to routed GDS, each stage rerun only when its inputs' content changes |
 | `make recover` | leakage-recovery ECO of both levels (Vt swaps on the routed databases), then `make check-vt` and `make vt-report` |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels into build/handoff, with a manifest and a read-back check of each SDC |
-| `make signoff` | the whole flow from a clean build (both levels from release 1.2's RTL recovered from rtl/), the recovery, the metal-only change of the top (`make metal`) and the hand-off, then the sign-off command on the two tiles and the release's top and the project's own checks (`make project-checks`) |
-| `make release` | the sign-off command with the release bars on the recovered tile and the release's top, after `make signoff` with `SIGNOFF_FLAGS=--record` and a commit of runs/signoff.csv |
-| `make check-base` | the rebuilt base layouts against release 1.2's sums (eco/release_1.2.sha256) |
+| `make signoff` | the whole flow from a clean build (both levels from rtl/), the recovery and the hand-off, then the sign-off command on both tiles and both tops and the project's own checks (`make project-checks`) |
+| `make release` | the sign-off command with the release bars on the recovered tile and the recovered top, after `make signoff` with `SIGNOFF_FLAGS=--record` and a commit of runs/signoff.csv |
+| `make check-release-views` | the tile's routed DEF and GDS, closed and recovered, its hand-off views and the top's abstract and pin table against release 1.3's sums (flow/release_1.3.sha256) |
+| `make clock-regions` | core_clk's arrival and skew by region and unit at both corners, port registers against the mean, leaves by region (scripts/clock_regions.tcl) |
 | `make tile-trial`, `make tile-trial-flat` | the metal-only stage on the recovered tile with a spare flop brought into use, its sign-off and flat timing with sixteen changed tiles, in a scratch folder (run r19) |
-| `make eco-trial`, `make eco-trial-new-cell` | the metal-only ECO stage on a netlist change and a released database, in a scratch folder outside the build (ECO_TRIAL), and its refusal of a change that needs a new cell |
+| `make eco-trial`, `make eco-trial-new-cell` | the metal-only ECO stage on the recovered top with a spare flop brought into use (the interrupt one cycle later), its sign-off checks of the layout and netlist, in a scratch folder outside the build (ECO_TRIAL), and its refusal of a change that needs a new cell |
 | `make check-floorplan`, `make test-checks` | floorplan, scan and Vt targets, and each check on its bad case |
 | `make xcheck`, `make scan-shift`, `make ci-equiv` | four-state check, scan shift through every chain, equivalence |
 | `python3 model/accuracy.py` | reference model against floating-point MMSE on tests/cases |
