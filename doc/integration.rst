@@ -21,21 +21,22 @@ with the make target that wrote each one and the sha256 of the databases
 used. The tile's views are written from the leakage-recovered tile
 (build/gavotte_tile_recovered/), the closed routed database with cells
 swapped to higher-threshold twins of the same footprint. The top's views are
-written from build/gavotte_metal/, the recovered top of release 1.2 with the
-metal-only change of release 1.3. HANDOFF_TILE and HANDOFF_TOP in
-flow/handoff.mk name them.
+written from the leakage-recovered top (build/gavotte_recovered/) in the
+same way. HANDOFF_TILE and HANDOFF_TOP in flow/handoff.mk name them.
 
-Release 1.3 changes the top's metal layers only. Its base layers, pins,
-outline and the tile are those of release 1.2, so the SoC's floorplan and
-the tile's views stay as they were. Software sees the change as register-map
-revision 2 (Gavotte-MUD interface specification, sections 5 and 6): a read
-or write of an unmapped address is answered SLVERR, STATUS bit 3 (ADDR_ERR)
-records it and IRQ_ENABLE bit 3 enables it on irq, and ID reads 0x47560002
-in place of 0x47560001. A driver that must run on both revisions reads ID
-first. The SoC's interconnect passes the SLVERR on as a bus error, so
-software that probed unmapped addresses now takes a fault there, and
-software that wrote ones to the reserved bits of IRQ_ENABLE now enables
-ADDR_ERR on irq.
+Release 2.0 lays the top out again from the RTL of register-map revision 2
+(Gavotte-MUD interface specification, sections 5 and 6), which release 1.3
+had made in metal on release 1.2's base. Nothing changes for software: ID
+reads 0x47560002, unmapped addresses are answered SLVERR, and STATUS and
+IRQ_ENABLE bit 3 hold ADDR_ERR, as in release 1.3. For the SoC, the
+outline, the pins and their places, the power pins and the abstract are
+byte-equal to release 1.3's (make check-release-views compares the LEF and
+the pin table), and so are all of the tile's views. The top's netlist,
+SPEF, Liberty views and SDC are written again: instance and net names
+differ, the SDC's port budgets name other reference registers with the same
+values, and the Liberty arcs and insertion delays move by the amounts in
+section 3 and section 9. The scan chains keep their ports, with the two new
+registers in them (section 7).
 
 2 Pins
 ======
@@ -125,16 +126,23 @@ axil_clk  1,882.352 ps  10,000 ps     core_clk / 2, rising edges aligned
 The insertion delay from each clock pin to the block's registers, as the
 hand-off Liberty of each corner gives it (rising edge, early and late, at the
 smallest input transition of the table), is listed below (``make
-handoff-top-ss``, ``-tt`` and ``-ff``, release 1.3, run r21). Release 1.2's
-views gave figures within 0.4 ps of these.
+handoff-top-ss``, ``-tt`` and ``-ff``, release 2.0, run r23), with release
+1.3's figures for comparison.
 
-====== ==================== ====================
-Corner core_clk (ps)        axil_clk (ps)
-====== ==================== ====================
-SS     558.1 to 684.8       694.4 to 715.0
-TT     406.7 to 493.4       483.1 to 496.5
-FF     318.9 to 384.2       361.7 to 371.6
-====== ==================== ====================
+====== ==================== ==================== ==================== ====================
+Corner core_clk, 2.0 (ps)   axil_clk, 2.0 (ps)   core_clk, 1.3 (ps)   axil_clk, 1.3 (ps)
+====== ==================== ==================== ==================== ====================
+SS     566.6 to 683.6       732.7 to 752.6       558.1 to 684.8       694.4 to 715.0
+TT     410.5 to 487.3       510.1 to 523.0       406.7 to 493.4       483.1 to 496.5
+FF     320.9 to 376.5       382.2 to 391.8       318.9 to 384.2       361.7 to 371.6
+====== ==================== ==================== ==================== ====================
+
+axil_clk's registers arrive 38 ps later at SS and 20 ps later at FF than in
+release 1.3. The chain of delay buffers at axil_clk's root is sized at the
+clock stage against the core registers' mean arrival on placement
+estimates, which read the core tree about 60 ps slower at SS than the
+routed top does. Paths between the two clocks inside the block carry that
+offset, and the sign-off's timing of both modes passes with it.
 
 4 Resets
 ========
@@ -219,8 +227,10 @@ manifest. The tile's views do not.
 - The SDC of each mode is written out from the database after the project's
   own SDC has been read there, so the port budgets, which count from the
   mean clock arrival at the registers, appear as plain values against a
-  reference pin. At the top these are a register of the broadcast pipe for
-  core_clk and a register of the AXI4-Lite interface for axil_clk. The SDC
+  reference pin. In release 2.0 these are a register of the weight buffer
+  (u_wbuf1) for core_clk and one of the AXI4-Lite interface for axil_clk,
+  as the SS session of the hand-off takes them; the sign-off takes its own
+  at each corner, on the mean arrival. The SDC
   keeps the board's driving cell (BUFx4_ASAP7_75t_R) and a load of 10 fF on
   every port. ``make handoff`` reads each written SDC against the level's
   netlist and SS Liberty and stops on any warning or error
@@ -243,16 +253,19 @@ edge and leave on scan_out[15:0] at the east edge. Chain c runs through a
 share of the spine's core-domain registers and then through tile c's two
 chains. The AXI4-Lite domain's registers form one segment behind a lockup
 latch, in chain 7. Scan uses ASAP7 SDFH flops, which have only QN, so a chain
-inverts when it passes an odd number of them. The chains, from
-build/gavotte/scan_chains.txt (``make top``, placement stage), are listed
-below.
+inverts when it passes an odd number of them. Release 2.0 adds the two
+registers of ADDR_ERR (STATUS and IRQ_ENABLE bit 3) to the chains, so eight
+chains carry one flop more than the others and their inversion changes
+against release 1.3, whose base had the latch in chain 8. The chains, from
+build/gavotte/scan_chains.txt (``make top``, placement stage, release 2.0),
+are listed below.
 
 =================================== ====== ============= =========
 Chains                              Flops  Lockup latch  Inverting
 =================================== ====== ============= =========
-2, 5, 10, 13, 15                    5,334  none          no
+1, 3, 5, 9, 11, 13, 15              5,334  none          no
 7                                   5,334  one           no
-0, 1, 3, 4, 6, 8, 9, 11, 12, 14     5,333  none          yes
+0, 2, 4, 6, 8, 10, 12, 14           5,333  none          yes
 =================================== ====== ============= =========
 
 The chains are shifted with scan_en held at 1 and both clock ports at 10 ns
@@ -287,14 +300,16 @@ block exponent) are in the Gavotte-MUD interface specification, section 4.
 9 Sign-off state
 ================
 
-The views are those of release 1.3 (run r21, built at commit 2a449f3). The
+The views are those of release 2.0 (run r23, built at commit b85e0c6). The
 tile, closed and recovered, has SIGNOFF PASS, and the recovered tile passes
-the release bars; its views are byte-equal to release 1.2's. The top
-(gavotte_metal) passes every check of the sign-off command but two, which
-stay open: the mutation score of the top's draw (25 of 30 caught, against
-26) and the leakage goal of its recovery (0.524 of the closed top's own-cell
-leakage, against at most 0.5). Neither changes a view. The top's starting
-utilization (50.9% against 56%) is open because the spine cannot come lower
-than 15.36 um. Flat timing of the top with its recovered tiles, in OpenSTA,
-leaves 9.4 ps of setup at SS and 7.6 ps of hold at FF, and every port path
-reads as in the top's own sign-off.
+the release bars; its views are byte-equal to releases 1.2 and 1.3. Both
+tops, closed and recovered, pass every check of the sign-off command but
+one, which stays open: the mutation score of the top's draw (25 of 30
+caught, against 26). It changes no view. The recovered top's leakage goal
+reads 0.218 of the closed top's own-cell leakage, against at most 0.5. The
+top's starting utilization is open because the spine cannot come lower than
+15.36 um. The recovered top reads +5.3 ps of setup at SS, which is the
+recovery's 5 ps margin, and +1.35 ps of hold at FF on the input ports.
+Flat timing of the top with its recovered tiles, in OpenSTA, passes in both
+modes at SS and FF, and every port path reads as in the top's own sign-off
+(+5.3 ps setup at SS, +1.4 ps hold at FF).
