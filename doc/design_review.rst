@@ -694,7 +694,8 @@ both corners, and are estimates.
        release 1.2's. Listed as a difference from the requirements.
      - make check-base, run r21.
      - passed, run r21 (check-base); the difference from the
-       requirements stays listed
+       requirements ended with release 2.0, whose rtl/ is again the frozen
+       RTL (section 6.7, run r23)
    * - RV-16
      - Which hand-off views change for a top-only fix.
      - medium

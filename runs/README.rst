@@ -54,6 +54,10 @@ r21   tile recov.  1          release      +9.4      0          +7.6     0      
 r21   top metal    1          release      +22.1     0          +10.9    0        0      2,987
 r22   gavotte      1          slack only   +56.4     0          +1.4     0        0      2,778 (placed)
 r22   top recov.   1          slack only   +5.3      0          +2.0     n/a      n/a    2,778 (placed)
+r23   gavotte_tile 1          sign-off     +37.1     0          +7.6     0        0      4,559
+r23   tile recov.  1          release      +9.4      0          +7.6     0        0      4,559
+r23   gavotte      1          sign-off     +56.4     0          +1.4     0        0      3,014
+r23   top recov.   1          release      +5.3      0          +1.4     0        0      3,014
 ===== ============ ========== ============ ========= ========== ======== ======== ====== ================
 
 Hold is the worse of SS and FF. The top's overflow counts tracks above the
@@ -119,3 +123,7 @@ again by the sign-off's slack check.
 - r22-top-base.rst: release 2.0's top laid out again from rtl/, hold mended
   on branches and port paths on the extraction, the recovery on the
   sign-off's extraction (layouts base0 to run10 of the development build).
+- r23-release.rst: release 2.0 from an empty build: both levels from rtl/,
+  the sign-off of both tiles and both tops, the release bars, the project's
+  checks, the clock tree by region, and the metal-only stage's trial with a
+  spare flop on the new base.
