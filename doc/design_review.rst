@@ -760,7 +760,7 @@ both corners, and are estimates.
        branches, not by a larger margin: the routed repair keeps 10 ps and
        the sign-off read +56.4 ps.
      - Sign-off slack check on run8 and the release run.
-     - passed, run r22 (+56.4 ps); release figures in run r23
+     - passed, runs r22 and r23: +56.4 ps on the closed top
    * - RW-5
      - The port budgets' register moves between stages, and the sign-off
        takes one at each corner where the flow takes one for both.
@@ -786,7 +786,7 @@ both corners, and are estimates.
      - moderate
      - The SPEF and the joint-input hook apply to the top alone.
      - make check-release-views.
-     - passed in the development build; release run r23
+     - passed, run r23: the recovered tile byte-equal to release 1.3's
    * - RW-8
      - The east end's port registers sit near the port-skew limit, and a
        spare flop on an east leaf adds load.
@@ -795,8 +795,9 @@ both corners, and are estimates.
        sinks by region; the ECO trial puts a spare flop on a leaf and runs
        the clock check.
      - Clock check on run8 (run r22); ECO trial (run r23).
-     - passed, run r22: port registers within 27.0 ps of the mean at SS;
-       trial in run r23
+     - passed, runs r22 and r23: port registers within 27.0 ps of the mean
+       at SS; with the trial's spare flop on an east leaf the clock check
+       passed (port skew 37.6 ps)
    * - RW-9
      - axil_clk is aligned to core_clk at SS only, so crossings lose setup
        at SS and hold at FF.
@@ -826,7 +827,8 @@ both corners, and are estimates.
        placement. Release 1.2's base had the latch in chain 8 where the
        notes said chain 7; release 2.0 has it in chain 7.
      - Scan shift through every chain, placed and final (run r23).
-     - answered in the notes; scan shift in run r23
+     - passed, run r23: scan shift through all 16 chains, placed and
+       final, 0 wrong bits; the notes carry the new table
    * - RW-12
      - Which top views stay for the integrator and which change.
      - moderate
@@ -835,7 +837,7 @@ both corners, and are estimates.
        reference names are written again and listed in the integration
        notes.
      - make check-release-views, hand-off manifest (run r23).
-     - release run r23
+     - passed, run r23: 18 sums equal
    * - RW-13
      - Reports that mislead: a net count of routed hold cells, the clock
        stage's hold summary without port paths, a final report on an SDC
