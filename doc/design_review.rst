@@ -797,7 +797,7 @@ both corners, and are estimates.
      - Clock check on run8 (run r22); ECO trial (run r23).
      - passed, runs r22 and r23: port registers within 27.0 ps of the mean
        at SS; with the trial's spare flop on an east leaf the clock check
-       passed (port skew 37.6 ps)
+       passed (port skew 37.6 ps, as on the base)
    * - RW-9
      - axil_clk is aligned to core_clk at SS only, so crossings lose setup
        at SS and hold at FF.
