@@ -116,12 +116,12 @@ them as ordinary synchronous paths, so the SoC's clock tree must keep that
 alignment at the pins within the uncertainty of the block's constraints
 (28 ps setup, 8 ps hold). The clocks of each mode are listed below.
 
-========= ============= ============= ================================
+========= ============= ============= ==================================
 Clock     Functional    Scan shift    Relation at the pins
-========= ============= ============= ================================
+========= ============= ============= ==================================
 core_clk  941.176 ps    10,000 ps     reference
 axil_clk  1,882.352 ps  10,000 ps     core_clk / 2, rising edges aligned
-========= ============= ============= ================================
+========= ============= ============= ==================================
 
 The insertion delay from each clock pin to the block's registers, as the
 hand-off Liberty of each corner gives it (rising edge, early and late, at the
@@ -198,9 +198,9 @@ Every timing view is written from the routed database in a session that
 loads one corner alone, after the parasitics are extracted in that session.
 The views of each level and what each leaves out are listed below.
 
-=============== ====================== =================================================================
+=============== ====================== ====================================================================
 View            Corners or modes       Leaves out
-=============== ====================== =================================================================
+=============== ====================== ====================================================================
 Liberty         SS, TT, FF             the board's driving cell, and the shift mode as such, since the
                                        shift paths are modelled at the functional periods with scan_en free
 SPEF            SS, TT, FF             the tiles' own nets, which are in the tile's SPEF
@@ -211,7 +211,7 @@ SDC             func, shift            nothing of the block's own constraints; i
                                        block's own netlist, because each port budget names a register
                                        clock pin of that netlist as its reference
 GDS             one                    the SRAMs' layout, for which the kit ships an empty cell
-=============== ====================== =================================================================
+=============== ====================== ====================================================================
 
 6.2 Estimates
 -------------
@@ -269,8 +269,8 @@ Chains                              Flops  Lockup latch  Inverting
 =================================== ====== ============= =========
 
 The chains are shifted with scan_en held at 1 and both clock ports at 10 ns
-(100 MHz), rising edges aligned. In this mode every port has 30% of the
-period (3,000 ps) outside the block, each way.
+(100 MHz), rising edges aligned. In this mode every port but scan_en has 30%
+of the period (3,000 ps) outside the block, each way.
 
 8 Port budgets
 ==============
@@ -288,8 +288,12 @@ m_axis_w_*                       core_clk  375 ps, in and out           equalize
 s_axil_*                         axil_clk  940 ps, in and out           register bus
 irq, core_rst_n                  core_clk  470.588 ps (half a period)   interrupt and reset controllers
 axil_rst_n                       axil_clk  941.176 ps (half a period)   reset controller
-scan_en, scan_in, scan_out       core_clk  470.588 ps (half a period)   tester
+scan_in, scan_out                core_clk  470.588 ps (half a period)   tester
 ================================ ========= ============================ ===================================
+
+scan_en has no budget. The constraints hold it constant in each mode (0 in
+the functional mode, 1 in the shift mode), so it is not timed. It may change
+only while both clocks are stopped.
 
 Inside the block, the tile's ports are given 65% of the core period
 (611.764 ps) outside the tile each way in the functional mode and 30% in the

@@ -21,9 +21,9 @@ arithmetic is defined in the Gavotte-MUD block specification, section 2.
 The ports are listed below by interface. Port budgets are counted from the
 mean clock arrival at the registers.
 
-=================== ====== ====== ========== ========= ======================================
+=================== ====== ====== ========== ========= =========================================
 Port                Dir    Bits   Clock      Edge      Meaning
-=================== ====== ====== ========== ========= ======================================
+=================== ====== ====== ========== ========= =========================================
 core_clk            in     1                 west      core clock, 1.0625 GHz
 axil_clk            in     1                 west      core_clk divided by 2, edges aligned
 core_rst_n          in     1      core_clk   west      core reset, synchronous, active low
@@ -54,14 +54,16 @@ s_axil_rdata        out    32     axil_clk   west
 s_axil_rresp        out    2      axil_clk   west
 s_axil_rvalid       out    1      axil_clk   west
 s_axil_rready       in     1      axil_clk   west
-irq                 out    1      core_clk   west      level, high while an enabled event is pending
+irq                 out    1      core_clk   west      level interrupt (section 5.2)
 scan_en             in     1      both       west      scan shift enable, 0 in functional mode
 scan_in             in     16     both       west      scan chain inputs
 scan_out            out    16     both       east      scan chain outputs
-=================== ====== ====== ========== ========= ======================================
+=================== ====== ====== ========== ========= =========================================
 
 The port budgets of the functional mode are listed below. In the scan shift
-mode both clocks run at 10 ns and every port has 30% of the period each way.
+mode both clocks run at 10 ns and every port but scan_en has 30% of the period
+each way. scan_en is constant in each mode and is not timed. It may change
+only while both clocks are stopped.
 
 ================================ ============================= ==========
 Interface                        Budget outside the block      Clock
@@ -101,16 +103,18 @@ after every beat with tlast. Its beats are written in order to a free H SRAM.
 - A frame whose beat 255 has no tlast is discarded, and the beats that follow
   are dropped up to and including the next beat with tlast.
 
-Each discarded frame increments DROP_COUNT once and sets STATUS.DROP. A frame
-that starts after a core reset in the middle of the sender's bundle ends early
-and is discarded, and the next complete bundle is taken.
+Each discarded frame increments DROP_COUNT once and sets STATUS.DROP in the
+cycle after its discarding beat (an early tlast, or beat 255 without tlast) is
+taken. A frame that starts after a core reset in the middle of the sender's
+bundle ends early and is discarded, and the next complete bundle is taken.
 
 3.3 Flow control
 ----------------
 
 s_axis_h_tready is low during the core reset and in the first cycle after it,
-and while both H SRAMs hold bundles that the engine has not finished with. It
-is high while beats are being dropped.
+and while both H SRAMs hold bundles that the engine has not finished with and
+no beats are being dropped. It is high in every other cycle. The engine has
+finished with a bundle's H SRAM before that bundle's DONE is set.
 
 4 Weight stream
 ===============
@@ -151,9 +155,9 @@ address bits 1:0 are ignored. Reserved bits read zero. A word address above
 0x28 (0x2C to 0xFC) is unmapped: a read of it returns zero, a write changes
 nothing, and both are answered SLVERR (section 6).
 
-======= ============== ======== ========== ==================================================
+======= ============== ======== ========== ===================================================
 Address Name           Access   Reset      Fields
-======= ============== ======== ========== ==================================================
+======= ============== ======== ========== ===================================================
 0x00    ID             RO       0x47560002 identification, metal revision 2
 0x04    CONTROL        RW       0          bit 0 ENABLE, start bundles
 0x08    NOISE_VAR      RW       0          s, unsigned, in units of the squared input LSB
@@ -166,53 +170,62 @@ Address Name           Access   Reset      Fields
 0x24    EXPONENT       RO       0          bits 4:0, block exponent of the last bundle
 0x28    BUFFER_STATE   RO       0          bit 0 engine busy, bits 2:1 H SRAM full,
                                            bits 4:3 weight SRAM full
-======= ============== ======== ========== ==================================================
+======= ============== ======== ========== ===================================================
 
 5.2 Fields
 ----------
 
-- DONE is set when the last weight of a bundle is in its weight SRAM. PIVOT is
-  set when a pivot is clamped (block specification, section 2.5). DROP is set
-  when an input frame is discarded. ADDR_ERR is set when the core acts on a
-  read or a write of an unmapped address. A request answered during a reset
-  (section 7) is not acted on and does not set it.
+- DONE is set when the last weight of a bundle is in its weight SRAM, before
+  the bundle's first weight beat is offered. PIVOT is set when a pivot is
+  clamped (block specification, section 2.5), before the DONE of its bundle.
+  DROP is set when an input frame is discarded (section 3.2). ADDR_ERR is set
+  when the core acts on a read or a write of an unmapped address. A request
+  answered during a reset (section 7) is not acted on and does not set it.
 - ID bits 1:0 give the metal revision. The first layout read 0x47560001. The
   metal-only change that added SLVERR at unmapped addresses and ADDR_ERR reads
   0x47560002, so that software can tell the two apart.
-- COLUMN_STEP is the longest interval, in core cycles, between two pivots of
-  successive column steps arriving at the sequencer in the last completed
+- COLUMN_STEP is the largest difference, in core cycles, between the arrival
+  cycles of two successive pivots at the sequencer in the last completed
   bundle. The up path has the same latency from every tile, so this equals the
   interval at the tiles' output ports.
-- BUNDLE_CYCLES counts core cycles from the start of a bundle's Gram phase to
-  its last weight written.
-- irq is high while any bit of STATUS AND IRQ_ENABLE is set.
+- BUNDLE_CYCLES is the number of core cycles from the last completed bundle's
+  start (block specification, section 3.1) to the cycle in which its DONE is
+  set.
+- BUFFER_STATE shows an H SRAM full while it holds a complete bundle that the
+  engine has not finished with, and a weight SRAM full from DONE until its
+  bundle's last beat is taken. Bits 1 and 3 are the SRAMs that the first
+  bundle after a core reset uses, and successive bundles alternate within
+  each pair.
+- irq is registered and follows STATUS AND IRQ_ENABLE one core cycle later.
 
 5.3 Accesses that meet
 ----------------------
 
 The outcome where requests meet on one register or resource is listed below.
+A bundle's start is defined in the block specification, section 3.1.
 
-============================================================ ============================================
+============================================================ ==============================================
 Case                                                         Outcome
-============================================================ ============================================
+============================================================ ==============================================
 STATUS bit set by an event in the cycle of a write of 1      the bit stays set, the event is not lost
 ADDR_ERR cleared in the cycle that an unmapped request acts  the bit stays set
 ADDR_ERR clear and an unmapped read in flight together       order is free, the bit ends set or clear
 Write and read of one register in flight together            order is free, the read returns old or new
-NOISE_VAR written during a bundle                            the bundle keeps the value sampled at start
+NOISE_VAR written after a bundle's start                     the bundle keeps the value sampled at start
 ENABLE cleared during a bundle                               the bundle completes, no new one starts
 WSTRB with some bytes low                                    those bytes keep their value and clear nothing
 Input stream and engine                                      never on one H SRAM
 Engine and output stream                                     never on one weight SRAM
-============================================================ ============================================
+============================================================ ==============================================
 
 6 AXI4-Lite behaviour
 =====================
 
 The slave holds at most one write and one read. AW and W can arrive in either
 order or together. The write is performed once both have been taken, and B
-follows. A read is answered on R. Each request acts exactly once in the core
-domain.
+follows. A read is answered on R. A response is valid two bus cycles after the
+slave takes the request's last half. Each request acts exactly once in the
+core domain.
 
 The response of each request is given below. The core reset case takes
 precedence, so a request to an unmapped address that a core reset aborts is
@@ -237,20 +250,22 @@ Request held while the core reset acts (section 7)  SLVERR   RDATA zero, no effe
 Each reset is synchronous to its own clock and active low. The effect of each
 reset alone is listed below.
 
-=========== =====================================================================================
+=========== =======================================================================================
 Reset       Effect
-=========== =====================================================================================
+=========== =======================================================================================
 core_rst_n  Clears every register of section 5, the sequencer and the bundle in flight, empties all
             four SRAMs' bookkeeping, ends any weight bundle being sent and restarts input framing.
             AWREADY, WREADY and ARREADY are low from the cycle in which the core reset reaches the
             bus interface until it releases. A request that the bus interface holds and the core
             has not acted on is answered once, with SLVERR and read data zero. One that the core
-            has acted on keeps its own response. A write of which only the address or only the
-            data was taken waits, and acts once the other half is taken after the release.
+            has acted on keeps its own response. A request taken two or more core cycles before
+            core_rst_n is first sampled low has been acted on, and one taken later has not. A
+            write of which only the address or only the data was taken waits, and acts once the
+            other half is taken after the release.
 axil_rst_n  Clears only the bus interface. Requests in flight are abandoned without a response,
             and one that the core had acted on keeps its effect, ADDR_ERR included.
             Configuration, status, counters and the bundle in flight are kept.
-=========== =====================================================================================
+=========== =======================================================================================
 
 7.2 Minimum length and order
 ----------------------------

@@ -152,10 +152,10 @@ the result does not depend on the order in which a tile applies its updates.
 Step 15 only forms r\ :sub:`15`. Rounding half up breaks the conjugate symmetry
 of G slightly (+2.5 rounds to +3, -2.5 to -2), and the early formula differs
 from a pivot computed through L[k+1][k]. On random channels the difference is
-one LSB or none. With small pivots it grows, up to 28 LSB on the full-scale
-constant channel with the largest s. Both effects are part of the definition,
-so the reference model keeps both triangles as the tiles hold them. The
-diagonal's imaginary part is never read.
+at most two LSB, and mostly one or none. With small pivots it grows, up to
+28 LSB on the full-scale constant channel with the largest s. Both effects
+are part of the definition, so the reference model keeps both triangles as
+the tiles hold them. The diagonal's imaginary part is never read.
 
 2.7 Forward and backward substitution
 -------------------------------------
@@ -199,10 +199,13 @@ not a fault.
 
 The input stream writes each bundle of H into one of two H SRAMs while the
 engine works on the other. When an H SRAM holds a complete bundle, the engine
-is enabled (CONTROL.ENABLE) and a weight SRAM is free, the sequencer starts a
-bundle. The noise variance is sampled at that moment. The bundle runs through
-the phases below and leaves its weights in a weight SRAM, which the output
-stream then sends while the engine starts the next bundle.
+is idle and enabled (CONTROL.ENABLE) and a weight SRAM is free, the sequencer
+starts a bundle at most five core cycles after the last of these shows at the
+ports (the frame's last beat taken, the CONTROL write taken, the last weight
+beat of the bundle that held the weight SRAM taken, or DONE of the bundle
+before set). The noise variance is sampled at the start. The bundle runs
+through the phases below and leaves its weights in a weight SRAM, which the
+output stream then sends while the engine starts the next bundle.
 
 3.2 Phases and cycle budget
 ---------------------------
@@ -408,16 +411,16 @@ The top schedules the tiles by the fixed latencies below, and a tile must keep
 them. A latency is counted from the cycle in which a field is in the tile's
 input register.
 
-=============================================================== =========
+=============================================================== =========================
 Rule                                                            Cycles
-=============================================================== =========
+=============================================================== =========================
 GRAM beats accepted back to back                                1 a beat
 FACTOR k to D\ :sub:`k+1` in the output register                6 at most
 FACTOR k to the first column beat in the output register        4 at most
 COLUMN beat to its update being visible to step k+1             6 at most
 ROUND to D0 in the output register                              12 at most
 Latency of each wave through a tile                             fixed, not data dependent
-=============================================================== =========
+=============================================================== =========================
 
 5 Memories and the spine
 ========================
@@ -501,9 +504,9 @@ utilization is the tile's cells and taps over its core. Top utilization is
 the top's own cells and taps and the SRAMs over the spine and the rows beside
 the SRAMs.
 
-================================ ==================== =======================================================
+================================ ==================== ================================================================
 Item                             Value                Derivation
-================================ ==================== =======================================================
+================================ ==================== ================================================================
 Tile cells                       3,742 um2            synthesis
 Tile core                        6,131 um2            (cells + 1,256 taps) / 0.62
 Tile die                         55.44 x 114.24 um    aspect 2.1, on the track grids of both levels
@@ -516,7 +519,7 @@ Strip beside the SRAM pins       2.31 um              266 pins x SDFHx1 x 2 SRAM
 End columns                      23.04 and 22.30 um   1.08 um margin + 16.72 um SRAM + 2 x 1.08 um halo + strip
 Die                              503.98 x 244.08 um   aspect 2.06, 123,012 um2 (goal 123,500 um2)
 Top starting utilization         50.9%                target 56%, which would need an 11.52 um spine
-================================ ==================== =======================================================
+================================ ==================== ================================================================
 
 The busiest cut of the spine lies in the west half, where one copy of the
 broadcast, one of the up path, the 128-bit H bus and the scan chains run side
@@ -544,16 +547,16 @@ that has 1,064. At 15.36 um the same cut is crossed by 530 nets at placement,
 which the router still fits. The table below lists the nets that cross it,
 by the units at their two ends.
 
-==================================================== ======
+==================================================== =======
 Nets across the cut east of tile column 2 (15.36 um)   Nets
-==================================================== ======
+==================================================== =======
 Broadcast, half register to the western tiles           179
 Sequencer to the shared broadcast register               117
 Sequencer to itself, mostly the inverse square root      103
 Up path, western tiles to the half register               61
 Up path root to the sequencer                             36
 Other                                                     34
-==================================================== ======
+==================================================== =======
 
 Only the sequencer's own wires depend on placement. A region that held the
 inverse-square-root unit east of the centre moved the overflow to the centre,
@@ -950,14 +953,14 @@ multipliers and their pipelines are the only part of a tile that scales with
 LANES, and fewer lanes always bring the total down, so one lane is the setting
 nearest 450,000. LANES is set to 1. The counts at one lane are listed below.
 
-================ ======== ====== ============ ============
+================ ======== ====== ============ =========================
 Level            Cells    Flops  Cell area    Source
                                  (um2)
-================ ======== ====== ============ ============
+================ ======== ====== ============ =========================
 gavotte_tile     24,893   5,070  3,742        synthesis
 gavotte (own)    15,175   4,214               synthesis, RTL of 3b62f77
 All levels       413,463                      16 tiles and the top
-================ ======== ====== ============ ============
+================ ======== ====== ============ =========================
 
 9.2 Throughput
 --------------
@@ -992,9 +995,9 @@ listed below. Every weight beat of every run is compared bit for bit with the
 reference model, which the accuracy script holds against floating-point MMSE
 (section 2.8).
 
-======================= ===================================================================
+======================= ====================================================================
 Run                     Content
-======================= ===================================================================
+======================= ====================================================================
 workload                six random bundles back to back, both figures, interrupt service
 backpressure            random gaps on both streams, all four SRAMs full, BUNDLE_CYCLES held
 axil                    reset values, access types, strobes, AW and W order, collisions
@@ -1006,7 +1009,7 @@ reset_min               minimum-length resets alone and together in both core ph
 framing                 short and long frames, drop count, ENABLE and NOISE_VAR timing
 cases                   nine review and extreme cases from tests/cases
 drop_saturation         DROP_COUNT stopping at 65,535
-======================= ===================================================================
+======================= ====================================================================
 
 10.2 Coverage and mutants
 -------------------------
