@@ -109,19 +109,21 @@ flat, and are listed in build/handoff/gavotte_tile/gavotte_tile_pins.rst.
 ========
 
 Both clocks enter on the west edge. axil_clk is core_clk divided by 2 outside
-the block from the same source, and the rising edges of the two must be
-aligned at the block's pins. The block's constraints create both clocks on
-their ports with their first rising edge at 0 and time the paths between
-them as ordinary synchronous paths, so the SoC's clock tree must keep that
-alignment at the pins within the uncertainty of the block's constraints
-(28 ps setup, 8 ps hold). The clocks of each mode are listed below.
+the block from the same source. In both modes the SoC must keep axil_clk's
+rising edges within 20 ps of core_clk's at the block's pins, early or late.
+The block's constraints create both clocks on their ports with their first
+rising edge at 0 and time the paths between them as synchronous paths, with
+this budget added to their own uncertainty of 28 ps for setup and 8 ps for
+hold, which gives 48 ps and 28 ps between the clocks. The 28 ps and 8 ps are
+the block's margin for variation and jitter, and none of them is left to
+the SoC's clock tree. The clocks of each mode are listed below.
 
-========= ============= ============= ==================================
+========= ============= ============= =======================================
 Clock     Functional    Scan shift    Relation at the pins
-========= ============= ============= ==================================
+========= ============= ============= =======================================
 core_clk  941.176 ps    10,000 ps     reference
-axil_clk  1,882.352 ps  10,000 ps     core_clk / 2, rising edges aligned
-========= ============= ============= ==================================
+axil_clk  1,882.352 ps  10,000 ps     core_clk / 2, rising edges within 20 ps
+========= ============= ============= =======================================
 
 The insertion delay from each clock pin to the block's registers, as the
 hand-off Liberty of each corner gives it (rising edge, early and late, at the
@@ -230,11 +232,12 @@ manifest. The tile's views do not.
   reference pin. In release 2.0 these are a register of the weight buffer
   (u_wbuf1) for core_clk and one of the AXI4-Lite interface for axil_clk,
   as the SS session of the hand-off takes them; the sign-off takes its own
-  at each corner, on the mean arrival. The SDC
-  keeps the board's driving cell (BUFx4_ASAP7_75t_R) and a load of 10 fF on
-  every port. ``make handoff`` reads each written SDC against the level's
-  netlist and SS Liberty and stops on any warning or error
-  (scripts/check_sdc_reads.tcl).
+  at each corner, on the mean arrival. The SDC keeps the board's driving
+  cell (BUFx4_ASAP7_75t_R), a load of 10 fF on every port and the clock
+  uncertainty, with the pin-to-pin budget of section 3 on the paths between
+  the two clocks (48 ps for setup, 28 ps for hold). ``make handoff`` reads
+  each written SDC against the level's netlist and SS Liberty and stops on
+  any warning or error (scripts/check_sdc_reads.tcl).
 - ASAP7 has one set of extraction rules, so the three SPEF files of a level
   carry the same parasitics up to rounding in the last digit.
 - Flat timing of the block needs the top's netlist and SPEF, the tile's
@@ -269,8 +272,9 @@ Chains                              Flops  Lockup latch  Inverting
 =================================== ====== ============= =========
 
 The chains are shifted with scan_en held at 1 and both clock ports at 10 ns
-(100 MHz), rising edges aligned. In this mode every port but scan_en has 30%
-of the period (3,000 ps) outside the block, each way.
+(100 MHz), rising edges within the 20 ps budget of section 3. In this mode
+every port but scan_en has 30% of the period (3,000 ps) outside the block,
+each way.
 
 8 Port budgets
 ==============

@@ -25,7 +25,7 @@ mean clock arrival at the registers.
 Port                Dir    Bits   Clock      Edge      Meaning
 =================== ====== ====== ========== ========= =========================================
 core_clk            in     1                 west      core clock, 1.0625 GHz
-axil_clk            in     1                 west      core_clk divided by 2, edges aligned
+axil_clk            in     1                 west      core_clk / 2, rising edges within 20 ps
 core_rst_n          in     1      core_clk   west      core reset, synchronous, active low
 axil_rst_n          in     1      axil_clk   west      bus reset, synchronous, active low
 s_axis_h_tdata      in     128    core_clk   west      channel estimates

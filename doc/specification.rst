@@ -768,17 +768,19 @@ GDS, and the hand-off views of both levels are written again.
 ==========================
 
 Both clocks enter on the west edge. core_clk runs at 1.0625 GHz (941.176 ps).
-axil_clk is core_clk divided by 2 outside the block (1,882.353 ps), with rising
-edges aligned, so paths between the two are timed as ordinary synchronous
-paths. Both resets are synchronous and active low, so every register can use
-an ASAP7 scan flop, none of which has an asynchronous reset. The core reset is
+axil_clk is core_clk divided by 2 outside the block (1,882.353 ps), and the
+SoC keeps its rising edges within 20 ps of core_clk's at the pins, early or
+late. Paths between the two are timed as synchronous paths. Both resets are synchronous
+and active low, so every register can use an ASAP7 scan flop, none of which
+has an asynchronous reset. The core reset is
 registered at the west port, again in one register for each unit of the spine
 (and one for each half of the broadcast, which drives the eight tiles of that
 half), and once more inside each tile. It therefore acts at most three cycles after the pin,
 well within its minimum length of 16 cycles. The functional mode runs
 both clocks as above. The scan shift mode runs both clock ports at 10 ns with
 scan_en held at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both
-modes.
+modes. On paths between the two clocks the 20 ps pin-to-pin budget is added
+to it, which gives 48 ps for setup and 28 ps for hold.
 
 7.1 SRAM clocks
 ---------------
