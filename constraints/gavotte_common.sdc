@@ -6,6 +6,18 @@
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# ---------------------------------------------------------------- clock pins
+# axil_clk may reach its pin up to 20 ps before or after core_clk reaches its
+# own: the SoC's pin-to-pin skew budget (integration notes, section 3). It
+# comes on top of the margins above on every path between the two clocks, in
+# both directions; an inter-clock uncertainty replaces a clock's own for the
+# pair, so each figure holds both.
+set clock_pin_skew 20
+foreach {from to} {core_clk axil_clk axil_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {28 + $clock_pin_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold  [expr {8 + $clock_pin_skew}]
+}
+
 # ---------------------------------------------------------------- board
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -3,10 +3,12 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- clocks
-# axil_clk is core_clk divided by 2 outside the block, with rising edges aligned.
-# Both are created on their ports with edges at 0, so the crossing between them is
-# timed as an ordinary synchronous path. The divided period is exactly twice the
-# core period (1882.352 ps, inside the 1882.353 ps bound) to keep the edges aligned.
+# axil_clk is core_clk divided by 2 outside the block, with rising edges aligned
+# at the pins within the pin-to-pin skew budget set in gavotte_common.sdc. Both
+# are created on their ports with edges at 0, so the crossing between them is
+# timed as a synchronous path with that budget. The divided period is exactly
+# twice the core period (1882.352 ps, inside the 1882.353 ps bound) to keep the
+# edges aligned.
 create_clock -name core_clk -period 941.176  -waveform {0 470.588} [get_ports core_clk]
 create_clock -name axil_clk -period 1882.352 -waveform {0 941.176} [get_ports axil_clk]
 

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- clocks
-# Both clock ports run the shift clock at 100 MHz, rising edges aligned.
+# Both clock ports run the shift clock at 100 MHz, rising edges aligned at the
+# pins within the pin-to-pin skew budget set in gavotte_common.sdc.
 create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
 create_clock -name axil_clk -period 10000 -waveform {0 5000} [get_ports axil_clk]
 

@@ -6,7 +6,8 @@ include  = "signoff/gavotte.limits.toml"
 design   = "design.json"
 patience = 4
 
-# axil_clk is core_clk divided by 2 outside the block, rising edges aligned.
+# axil_clk is core_clk divided by 2 outside the block, rising edges aligned at the
+# pins within the 20 ps budget that the constraints add between the two clocks.
 related_clocks = [["core_clk", "axil_clk"]]
 
 [files]
