@@ -304,20 +304,41 @@ proc report_port_references {name} {
   set channel [open $build/${name}_references.txt w]
   puts $channel [format "%-9s %-55s %-6s %9s %9s %9s" clock reference corner arrival mean offset]
   foreach clock {core_clk axil_clk} {
-    set reference [dict get [at_mean_arrival $clock] -reference_pin]
     foreach corner $corners {
-      set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
-      with_output_to_variable text { report_arrival {*}$scene -digits 2 $reference }
-      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} continue
-      set arrival [expr {($early + $late) / 2}]
-      set mean [mean_clock_arrival $clock $corner]
-      puts $channel [format "%-9s %-55s %-6s %9.1f %9.1f %9.1f" $clock [get_full_name $reference] $corner \
+      set found [reference_offset $clock $corner]
+      if {![llength $found]} continue
+      lassign $found reference arrival mean
+      puts $channel [format "%-9s %-55s %-6s %9.1f %9.1f %9.1f" $clock $reference $corner \
         $arrival $mean [expr {$arrival - $mean}]]
     }
   }
   close $channel
   puts [read [set channel [open $build/${name}_references.txt]]]
   close $channel
+}
+
+# {reference arrival mean} of a clock's port reference at a corner, empty
+# where the reference has no arrival there
+proc reference_offset {clock corner} {
+  global corners
+  set reference [dict get [at_mean_arrival $clock] -reference_pin]
+  set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+  with_output_to_variable text { report_arrival {*}$scene -digits 2 $reference }
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { return {} }
+  list [get_full_name $reference] [expr {($early + $late) / 2}] [mean_clock_arrival $clock $corner]
+}
+
+# How far the latest port reference arrives after its clock's mean at a
+# corner, in ps, and 0 where none is late. The sign-off counts each port's
+# budget from a register on the mean, so a hold margin on port paths that
+# is timed against a late reference must be this much larger to hold there.
+proc reference_lead {corner} {
+  set lead 0.0
+  foreach clock {core_clk axil_clk} {
+    set found [reference_offset $clock $corner]
+    if {[llength $found]} { set lead [expr {max($lead, [lindex $found 1] - [lindex $found 2])}] }
+  }
+  return $lead
 }
 
 # ---------------------------------------------------------------- threshold mix

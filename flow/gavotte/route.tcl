@@ -84,12 +84,22 @@ extract_timing_parasitics $platform/rcx_patterns.rules
 # layout that left four such ends at +17 ps of setup at SS, with 70 ps of
 # hold at FF. Legal cells stay where they are unless a new cell needs their
 # place, and only the nets of the new and moved cells are routed again.
+# Port paths aim 5 ps above the sign-off's reference, which lies on the
+# mean at FF: the flow's single reference for both corners arrived 4.8 ps
+# after that mean on the layout of the pin-to-pin budget, and a margin
+# counted from it left 28 input ends up to 2.1 ps short at sign-off. A pass
+# mends one branch of each end, so passes repeat while they add cells: once
+# a cell went on the tlast branch of u_stream_in.frame_dropped, its tvalid
+# branch was the one left short.
 set places {}
 foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [$inst getLocation] }
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_hold_on_branches 5 5 10 0
+set port_margin [expr {5 + [reference_lead fast]}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {![repair_hold_on_branches 5 $port_margin 10 0]} break
+}
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 set split {}
