@@ -145,7 +145,7 @@ $(TOP)/pictures/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 # ---------------------------------------------------------------- targets
 .PHONY: all tile top tile-synth top-synth tile-route top-route views gds pictures layout \
         check-floorplan test-checks ci-flow runtime versions handoff flat-timing signoff signoff-runs project-checks release test-flat-timing \
-        check-release-views case-check-release-views clock-regions FORCE
+        check-release-views case-check-release-views clock-regions crossing-timing test-crossing-timing FORCE
 
 all: tile top
 tile: $(TILE)/placed.odb $(TILE_VIEW_FILES)
@@ -244,6 +244,25 @@ test-flat-timing:
 	  TILE_OUT=$(SIGNOFF_OUT)/$(FLAT_TILE) FLAT_SDC=tests/cases/bad/flat_no_reference.sdc \
 	  $(FLAT_STA) scripts/flat_timing.tcl,flat_timing: could not run)
 
+# Setup and hold of the paths between core_clk and axil_clk on each top's
+# sign-off output, each mode and corner: a report for the run records (the
+# sign-off's slack check judges the paths). It must fail on a folder without
+# parasitics and on constraints with no path between the two clocks.
+CROSSING_TOPS ?= gavotte gavotte_recovered
+crossing_timing = MODE=$(2) CORNER=$(3) TOP_OUT=$(1) openroad -no_splash -no_init -threads 4 -exit scripts/crossing_timing.tcl
+
+crossing-timing:
+	@mkdir -p $(CLOCK_REPORTS)
+	@( status=0; for top in $(CROSSING_TOPS); do for mode in func shift; do for corner in SS FF; do \
+	  $(call crossing_timing,$(SIGNOFF_OUT)/$$top,$$mode,$$corner) 2>&1 | grep '^crossing_timing' | sed "s/^/$$top /"; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; done; done; exit $$status ) | tee $(CLOCK_REPORTS)/crossing_timing.txt; exit $${PIPESTATUS[0]}
+
+test-crossing-timing:
+	$(call expect_failure,crossing-no-parasitics,$(call crossing_timing,tests/cases/bad,func,SS),crossing_timing: could not run)
+	$(call expect_failure,crossing-async,CROSSING_SDC_DIR=tests/cases/bad/crossing_async \
+	  $(call crossing_timing,$(SIGNOFF_OUT)/gavotte,func,SS),crossing_timing: could not run: no path)
+
 # Every configuration: the tiles first, side by side, then the tops, whose
 # levels check reads the tiles' runs. SIGNOFF_FLAGS adds flags to every run
 # (--record after a change that moves the figures). Two runs of
@@ -283,6 +302,8 @@ project-checks:
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) flat-timing FLAT_TOP=gavotte_recovered FLAT_TILE=gavotte_tile_recovered FLAT_TAG=_recovered || status=1; \
 	$(MAKE) test-flat-timing || status=1; \
+	$(MAKE) crossing-timing || status=1; \
+	$(MAKE) test-crossing-timing || status=1; \
 	$(MAKE) check-release-views || status=1; \
 	$(MAKE) case-check-release-views || status=1; \
 	$(MAKE) check-goal-reference || status=1; \
