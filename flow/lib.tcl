@@ -381,7 +381,9 @@ proc limit_slvt {share {keep 20}} {
 # ---------------------------------------------------------------- dead buffers
 # Rewiring a net after repair (scan stitching) can leave chains of repair
 # buffers that drive nothing or are driven by nothing. They are removed, the
-# ends of a chain first, until none is left.
+# ends of a chain first, until none is left. Repair also buffers with clock
+# inverters (CKINVDC): one left driven by nothing failed the sign-off's
+# structure check.
 proc remove_dead_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -390,7 +392,7 @@ proc remove_dead_buffers {} {
     set found 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {![regexp {^(BUF|INV|HB)} [$master getName]] || [$inst isFixed]} continue
+      if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]] || [$inst isFixed]} continue
       set input  [$inst findITerm A]
       set output [$inst findITerm Y]
       if {$input eq "NULL" || $output eq "NULL"} continue
