@@ -1,16 +1,140 @@
 .. ===========================================================================
-.. release_notes.rst : Gavotte-MUD release notes, releases 1.0 to 1.3
+.. release_notes.rst : Gavotte-MUD release notes, releases 1.0 to 2.0
 .. ===========================================================================
 
 =========================
 Gavotte-MUD release notes
 =========================
 
-These notes hold the README's sections on releases 1.3, 1.2 and 1.1, newest
-first, as the README last gave them. Release 1.0 appears in its comparison
-with release 1.1.
+These notes hold the README's sections on releases 2.0, 1.3, 1.2 and 1.1,
+newest first, as the README last gave them. Release 1.0 appears in its
+comparison with release 1.1.
 
-1 Release 1.3
+1 Release 2.0
+=============
+
+Release 2.0 is a new base layout of the top with register-map revision 2 in
+its RTL. rtl/ is the frozen RTL of the release and both levels are built
+from it directly. The tile is release 1.2's, byte for byte (routed DEF and
+GDS, closed and recovered, and its hand-off views), and the top keeps the
+outline, tile positions, spine and SRAM places, its abstract and its pin
+table. The top's flow was changed at the causes that run r18 traced
+(specification 7.2, 7.3 and 8.1; run r22):
+
+- Hold on port paths is mended only on the extraction after detailed
+  routing, where the port budgets' reference register is the sign-off's
+  within 3 ps; the clock stage and the route stage's repair before
+  detailed routing leave port paths out.
+- Every hold repair of the top puts its cells on the branch of the pin that
+  misses, not on the pin or a shared branch, so the valid inputs on the
+  enable multiplexers' selects no longer carry the data bits' hold cells.
+- The SDC is read on a for-timing extraction after detailed routing, and
+  the router's routed repair pads only ends that miss, keeps its buffers
+  and extracts every net exactly.
+- The top's leakage recovery reads the sign-off's own extraction and leaves
+  the router's joint-input delay out, so its setup margin came down from 30
+  to 5 ps, as the tile's.
+
+The figures below come from run r23 (``make signoff SIGNOFF_FLAGS=--record``
+from an empty build at commit b85e0c6, then ``make release``). The later
+commits of release 2.0 change checks, trials, documents and records, not
+the databases, so any of them rebuilds release 2.0.
+
+===================================== ==============================================================
+Configuration                         Verdict
+===================================== ==============================================================
+gavotte_tile                          SIGNOFF PASS, 27 checks
+gavotte_tile_recovered                SIGNOFF PASS, 28 checks; release bars: SIGNOFF PASS, 29 checks
+gavotte (closed top)                  SIGNOFF OPEN: 28 checks pass; the mutation score (25 of 30)
+                                      stays open, as listed
+gavotte_recovered (the release's top) SIGNOFF OPEN: 29 checks pass, [frozen] against the closed top
+                                      included; the mutation score stays open; release bars: SIGNOFF
+                                      FAIL on the mutation score alone (30 checks pass, record 17 of
+                                      17)
+===================================== ==============================================================
+
+Both tops meet every timing, electrical, power, IR, DRC, LVS, equivalence
+and goal check. The leakage goal, open in release 1.3 at 0.524, reads 0.218.
+The design is not signed off while the top's mutation score is 25 of 30
+against 85% (signoff/pending).
+
+1.1 Release 1.3 against release 2.0
+-----------------------------------
+
+The table gives the release's tops (release 1.3: release 1.2's closed top
+and the metal-changed recovered top of run r21; release 2.0: run r23).
+
++---------------------------------------+---------------------------+------------------------------+
+| Figure                                | Release 1.3               | Release 2.0                  |
++=======================================+===========================+==============================+
+| Setup at SS, closed top               | +21.9 ps                  | +56.4 ps                     |
++---------------------------------------+---------------------------+------------------------------+
+| Setup at SS, recovered top            | +22.1 ps (recovery margin | +5.3 ps (margin 5 ps)        |
+|                                       | 30 ps)                    |                              |
++---------------------------------------+---------------------------+------------------------------+
+| Hold at FF, both modes                | +10.9 ps                  | +1.35 ps                     |
++---------------------------------------+---------------------------+------------------------------+
+| Hold cells in the closed top          | 1,155                     | 827                          |
++---------------------------------------+---------------------------+------------------------------+
+| core_clk arrival at SS, all registers | 680.3 / 81.1 ps           | 679.8 / 69.3 ps              |
+| mean / skew                           |                           |                              |
++---------------------------------------+---------------------------+------------------------------+
+| core_clk arrival at SS, east fifth    | 699.3 / 74.4 ps           | 671.4 / 20.8 ps              |
+| mean / skew                           |                           |                              |
++---------------------------------------+---------------------------+------------------------------+
+| core_clk arrival at SS, west fifth    | 681.5 / 16.4 ps           | 703.8 / 16.0 ps              |
+| mean / skew                           |                           |                              |
++---------------------------------------+---------------------------+------------------------------+
+| Own-cell leakage at TT on the         | 7.8 / 4.1 uW              | 15.8 / 3.4 uW                |
+| workload, closed / recovered          |                           |                              |
++---------------------------------------+---------------------------+------------------------------+
+| Leakage goal (recovered over closed,  | 0.524                     | 0.218                        |
+| at most 0.5)                          |                           |                              |
++---------------------------------------+---------------------------+------------------------------+
+| RVT / SLVT share of the recovered     | 97.3% / 0.3%              | 99.1% / 0.1%                 |
+| top's cells                           |                           |                              |
++---------------------------------------+---------------------------+------------------------------+
+| Power on the workload, recovered top  | 155.69 mW                 | 155.97 mW                    |
+| with tiles                            |                           |                              |
++---------------------------------------+---------------------------+------------------------------+
+| Static IR drop, worst rail            | 0.90%                     | 0.81%                        |
++---------------------------------------+---------------------------+------------------------------+
+| Starting utilization of the top       | 50.9% / 51.1% with spares | 50.9% (51.1% with the spare  |
+|                                       |                           | cells)                       |
++---------------------------------------+---------------------------+------------------------------+
+| Top spares used                       | 26 (2 flops, 24 gates) by | none; all 12 clusters free   |
+|                                       | the metal-only change     | (24 flops)                   |
++---------------------------------------+---------------------------+------------------------------+
+| Flat timing, func SS setup / FF hold  | +9.4 / +7.6 ps            | +5.3 / +1.4 ps, the top's    |
+| (recovered pair)                      |                           | own paths (all four modes    |
+|                                       |                           | and corners pass)            |
++---------------------------------------+---------------------------+------------------------------+
+
+The closed top leaks more of its own than release 1.2's, because its
+repairs took more L and SL cells (RVT 87.3% against 91.5%), and the recovery
+at 5 ps of margin takes back more (2,412 swaps against 1,268).
+
+1.2 Open
+--------
+
+- The top's mutation score: 25 of 30 caught against 85%, the same draw and
+  survivors as releases 1.0 to 1.3 (signoff/pending).
+- The top's starting utilization: 50.9% (51.1% with the spare cells)
+  against 56%, because the spine cannot come lower than 15.36 um
+  (signoff/pending).
+- Weaknesses: hold at FF on the input ports is +1.35 ps at sign-off; the
+  flow's single reference register for both corners lies 2.7 ps after the
+  FF mean, and the router's extraction reads the rest (design review RW-5).
+  axil_clk's registers arrive 74.9 ps after core_clk's mean at SS, because
+  its delay chain is sized on placement estimates (RW-9). The spare mix of
+  specification 6.6 for a later base was not built (RW-10). The flow's own
+  final report times on the router's extraction, which reads the top's
+  setup tens of ps below the sign-off on carry chains (run r22).
+- The metal-only stage was tried on the new base with a spare flop (the
+  interrupt one cycle later): frozen, equiv, rtl, slack and clocks pass,
+  8 nets rerouted (run r23, outside the release).
+
+2 Release 1.3
 =============
 
 Release 1.3 is release 1.2's layout with register-map revision 2 made in
@@ -90,7 +214,7 @@ levels, placed and final. The whole ``make signoff`` took 8,738 s.
 |              | 56%                 |                                                             |
 +--------------+---------------------+-------------------------------------------------------------+
 
-1.1 What release 1.3 changed
+2.1 What release 1.3 changed
 ----------------------------
 
 The changes of release 1.3 are listed below with their runs.
@@ -138,7 +262,7 @@ The changes of release 1.3 are listed below with their runs.
 |                       | clock tree                                                  |          |
 +-----------------------+-------------------------------------------------------------+----------+
 
-1.2 Release 1.2 against release 1.3
+2.2 Release 1.2 against release 1.3
 -----------------------------------
 
 Figures from runs r17 and r21; the top's figures are those of the recovered
@@ -196,7 +320,7 @@ to a copy, while this release holds the changed RTL in rtl/ and recovers
 the base from it, as the job asked, with the base's equality shown by sums;
 the top's setup at SS is +22.1 ps with an H-stream input path worst (r18).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds spare cells to both levels and a metal-only ECO stage, and
@@ -247,7 +371,7 @@ whole ``make signoff`` took 12,567 s.
 |             | against 56%      |                                                                 |
 +-------------+------------------+-----------------------------------------------------------------+
 
-2.1 What release 1.2 changed
+3.1 What release 1.2 changed
 ----------------------------
 
 The changes of release 1.2 are listed below with their runs.
@@ -291,7 +415,7 @@ The changes of release 1.2 are listed below with their runs.
 | tiles               | the chain buffers                                               |          |
 +---------------------+-----------------------------------------------------------------+----------+
 
-2.2 Release 1.1 against release 1.2
+3.2 Release 1.1 against release 1.2
 -----------------------------------
 
 Figures from runs r12 and r17; leakage of each level's own cells at TT from
@@ -350,7 +474,7 @@ SRAM timing rests on the kit's typical view; the sign-off DRC check samples
 255 of the top's 1,275 windows; no spare flop has been brought into use in
 a trial, and no tile ECO was tried.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is the leakage-recovered pair of levels with the top's outline
@@ -411,7 +535,7 @@ view and is an estimate; the sign-off DRC check samples 255 of the top's
 1,275 windows; the merged top GDS carries a time stamp and is not
 byte-repeatable.
 
-3.1 Release 1.0 against release 1.1
+4.1 Release 1.0 against release 1.1
 -----------------------------------
 
 The top's figures of the two releases are listed below (runs r10 and r12;
