@@ -73,13 +73,13 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
 reason = "byte offset within a 32-bit register; the register map is decoded by word"
 
 # ---------------------------------------------------------------- goals
-# The closed top leaks 0.5314 mW on the workload at TT (release 2.0, run
-# r22), of which 0.5156 mW is the four SRAMs' own (128.9 uW each in their
+# The closed top leaks 0.5410 mW on the workload at TT (release 2.1, run
+# r24), of which 0.5156 mW is the four SRAMs' own (128.9 uW each in their
 # Liberty), which no swap reaches. The recovery must at least halve the rest.
 # Both figures are those of the closed top of the same build, which [frozen]
 # names, and make check-goal-reference compares the first with the leakage
 # that the sign-off's power check reads on that top.
 [[goal]]
 figure = "cell_leakage_share_of_closed"
-value  = "(leakage_power_mw - 0.5156) / (0.5314 - 0.5156)"
+value  = "(leakage_power_mw - 0.5156) / (0.5410 - 0.5156)"
 max    = 0.5
