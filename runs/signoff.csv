@@ -1,18 +1,18 @@
 name,figure,value
 gavotte,bench_bundle_cycles,1952
 gavotte,bench_column_step_cycles,20
-gavotte,cell_area_um2,3013.9
+gavotte,cell_area_um2,3028.34
 gavotte,core_area_um2,94844.4
 gavotte,die_area_um2,123012
 gavotte,excepted_endpoints,0
 gavotte,exceptions,2
-gavotte,hold_slack_ns,0.00135
+gavotte,hold_slack_ns,0.005277
 gavotte,period_ns,0.941176
-gavotte,power_mw,158.516
-gavotte,setup_slack_ns,0.05637
-gavotte,synth_cells,15227
+gavotte,power_mw,158.558
+gavotte,setup_slack_ns,0.039913
+gavotte,synth_cells,15151
 gavotte,timed_endpoints,25080
-gavotte,wire_length_um,318675
+gavotte,wire_length_um,315778
 gavotte_metal,bench_bundle_cycles,1952
 gavotte_metal,bench_column_step_cycles,20
 gavotte_metal,cell_area_um2,2986.76
@@ -30,19 +30,19 @@ gavotte_metal,timed_endpoints,25076
 gavotte_metal,wire_length_um,315575
 gavotte_recovered,bench_bundle_cycles,1952
 gavotte_recovered,bench_column_step_cycles,20
-gavotte_recovered,cell_area_um2,3013.9
-gavotte_recovered,cell_leakage_share_of_closed,0.218028
+gavotte_recovered,cell_area_um2,3028.34
+gavotte_recovered,cell_leakage_share_of_closed,0.124114
 gavotte_recovered,core_area_um2,94844.4
 gavotte_recovered,die_area_um2,123012
 gavotte_recovered,excepted_endpoints,0
 gavotte_recovered,exceptions,2
-gavotte_recovered,hold_slack_ns,0.00135
+gavotte_recovered,hold_slack_ns,0.005277
 gavotte_recovered,period_ns,0.941176
-gavotte_recovered,power_mw,155.966
-gavotte_recovered,setup_slack_ns,0.005256
-gavotte_recovered,synth_cells,15227
+gavotte_recovered,power_mw,155.997
+gavotte_recovered,setup_slack_ns,0.00524
+gavotte_recovered,synth_cells,15151
 gavotte_recovered,timed_endpoints,25080
-gavotte_recovered,wire_length_um,318675
+gavotte_recovered,wire_length_um,315778
 gavotte_tile,bench_bundle_cycles,1952
 gavotte_tile,bench_column_step_cycles,20
 gavotte_tile,cell_area_um2,4559.38
