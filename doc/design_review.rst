@@ -37,6 +37,10 @@ and the flow's scripts, and worked concrete cases through them (findings
 RW-1 to RW-13). Each finding names the layout of run r22 or the release
 run that covers it.
 
+The relation of the two clock pins was checked against the requirements'
+uncertainty, which is the block's own margin (finding CK-1); run r24
+covers it.
+
 The end columns, the SRAM clocks and the repair after global routing were
 reviewed later from the requirements and the changed specification alone
 (findings EC-1 to EC-10), and each was then answered in the specification
@@ -769,9 +773,13 @@ both corners, and are estimates.
        corner. Port hold is mended only on the extraction, where the
        register sits within 3 ps of the mean.
      - Stage reports of run8 (run r22, table 2.1).
-     - open: the flow's register lies 2.7 ps after the FF mean, so the
-       sign-off read input hold at FF 4.5 to 5.3 ps below the flow
-       (+1.35 ps at sign-off); listed as a weakness
+     - open: the ECO after detailed routing aims port paths at 5 ps plus
+       the flow's register's lead on the FF mean (4.8 ps on run r24's first
+       rebuild; none on its final layout, whose register lies 3.9 ps before
+       that mean) and repeats while it adds cells. A trial build read input
+       hold at sign-off about 4 ps below that aim (+1.06 ps), the release
+       +5.3 ps. The flow still takes one register for both corners; listed
+       as a weakness
    * - RW-6
      - A 5 ps recovery margin is unsafe while the recovery reads setup on
        the router's extraction.
@@ -851,3 +859,20 @@ both corners, and are estimates.
        does.
      - Stage reports of run8.
      - answered
+   * - CK-1
+     - The SoC delivers axil_clk to its pin 8 ps after core_clk, which the
+       integration notes allowed; a core_clk register into an axil_clk
+       register of the bus interface then spends all 8 ps of hold
+       uncertainty on the pins' skew, and the paths the other way lose
+       setup.
+     - serious
+     - The integration notes give the SoC a pin-to-pin budget of 20 ps
+       either way, and the constraints of both modes add it to the 28 and
+       8 ps on every path between the two clocks (48 ps setup, 28 ps hold);
+       the hand-off SDC carries it.
+     - Crossing timing of release 2.0's layout without and with the budget,
+       and the sign-off of the rebuilt tops (run r24).
+     - closed: with the budget, release 2.0's layout kept every crossing
+       (closest +2.3 ps hold at FF, +0.6 ps setup at SS on the recovered
+       top); release 2.1's read +48.8 ps setup and +14.1 ps hold at worst,
+       and both tops pass the sign-off's slack check in both modes

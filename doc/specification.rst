@@ -894,8 +894,13 @@ The stages then run as follows. The clock stage mends hold on the
 register-to-register paths. The route stage mends them again on the global
 routes. After detailed routing, the top is extracted, the SDC is read on
 the extraction, and hold is mended on the branches of every pin, port paths
-included. The new cells take legal places, and only the nets of the new and
-moved cells are routed again. The router's own repair on the exact
+included. The flow takes one reference register for both corners, while the
+sign-off takes one on the mean at each corner, so port paths aim at 5 ps
+plus the flow's register's lead on the FF mean. A pass mends one branch of
+each pin, and the hold-critical path of a gate with two input branches
+moves to the other once the first is padded, so passes repeat, up to
+three, while they add cells. The new cells take legal places, and only the
+nets of the new and moved cells are routed again. The router's own repair on the exact
 extraction then closes what is left, padding only ends that miss, with
 10 ps of setup kept and without taking out buffers.
 
