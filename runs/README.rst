@@ -58,6 +58,10 @@ r23   gavotte_tile 1          sign-off     +37.1     0          +7.6     0      
 r23   tile recov.  1          release      +9.4      0          +7.6     0        0      4,559
 r23   gavotte      1          sign-off     +56.4     0          +1.4     0        0      3,014
 r23   top recov.   1          release      +5.3      0          +1.4     0        0      3,014
+r24   gavotte_tile 1          sign-off     +37.1     0          +7.6     0        0      4,559
+r24   tile recov.  1          release      +9.4      0          +7.6     0        0      4,559
+r24   gavotte      1          sign-off     +39.9     0          +5.3     0        0      3,028
+r24   top recov.   1          release      +5.2      0          +5.3     0        0      3,028
 ===== ============ ========== ============ ========= ========== ======== ======== ====== ================
 
 Hold is the worse of SS and FF. The top's overflow counts tracks above the
@@ -127,3 +131,7 @@ again by the sign-off's slack check.
   the sign-off of both tiles and both tops, the release bars, the project's
   checks, the clock tree by region, and the metal-only stage's trial with a
   spare flop on the new base.
+- r24-clock-pin-budget.rst: release 2.1, the top laid out again with a
+  20 ps pin-to-pin skew budget between core_clk and axil_clk; the paths
+  between the clocks before and after, the flow's faults on the rebuilt
+  top and their fixes, the sign-off of both tops and the release bars.
