@@ -24,19 +24,19 @@ swapped to higher-threshold twins of the same footprint. The top's views are
 written from the leakage-recovered top (build/gavotte_recovered/) in the
 same way. HANDOFF_TILE and HANDOFF_TOP in flow/handoff.mk name them.
 
-Release 2.0 lays the top out again from the RTL of register-map revision 2
-(Gavotte-MUD interface specification, sections 5 and 6), which release 1.3
-had made in metal on release 1.2's base. Nothing changes for software: ID
-reads 0x47560002, unmapped addresses are answered SLVERR, and STATUS and
-IRQ_ENABLE bit 3 hold ADDR_ERR, as in release 1.3. For the SoC, the
-outline, the pins and their places, the power pins and the abstract are
-byte-equal to release 1.3's (make check-release-views compares the LEF and
-the pin table), and so are all of the tile's views. The top's netlist,
-SPEF, Liberty views and SDC are written again: instance and net names
-differ, the SDC's port budgets name other reference registers with the same
-values, and the Liberty arcs and insertion delays move by the amounts in
-section 3 and section 9. The scan chains keep their ports, with the two new
-registers in them (section 7).
+Release 2.1 keeps release 2.0's RTL (register-map revision 2; Gavotte-MUD
+interface specification, sections 5 and 6) and lays the top out again with
+a pin-to-pin skew budget between its two clocks, which the SoC must now
+meet (section 3). Nothing changes for software: ID reads 0x47560002. For
+the SoC, the outline, the pins and their places, the power pins and the
+abstract are byte-equal to release 1.3's (make check-release-views compares
+the LEF and the pin table), and so are all of the tile's views. The top's
+netlist, SPEF, Liberty views and SDC are written again: instance and net
+names differ, the SDC carries the budget as inter-clock uncertainty (section
+6.3) and its port budgets name other reference registers with the same
+values, and the insertion delays move by the amounts in section 3. The scan
+chains keep their ports, lengths, inversion and lockup latch (section 7);
+the order of the flops within a chain follows the new placement.
 
 2 Pins
 ======
@@ -128,23 +128,24 @@ axil_clk  1,882.352 ps  10,000 ps     core_clk / 2, rising edges within 20 ps
 The insertion delay from each clock pin to the block's registers, as the
 hand-off Liberty of each corner gives it (rising edge, early and late, at the
 smallest input transition of the table), is listed below (``make
-handoff-top-ss``, ``-tt`` and ``-ff``, release 2.0, run r23), with release
-1.3's figures for comparison.
+handoff-top-ss``, ``-tt`` and ``-ff``, release 2.1, run r24), with release
+2.0's figures for comparison.
 
 ====== ==================== ==================== ==================== ====================
-Corner core_clk, 2.0 (ps)   axil_clk, 2.0 (ps)   core_clk, 1.3 (ps)   axil_clk, 1.3 (ps)
+Corner core_clk, 2.1 (ps)   axil_clk, 2.1 (ps)   core_clk, 2.0 (ps)   axil_clk, 2.0 (ps)
 ====== ==================== ==================== ==================== ====================
-SS     566.6 to 683.6       732.7 to 752.6       558.1 to 684.8       694.4 to 715.0
-TT     410.5 to 487.3       510.1 to 523.0       406.7 to 493.4       483.1 to 496.5
-FF     320.9 to 376.5       382.2 to 391.8       318.9 to 384.2       361.7 to 371.6
+SS     551.8 to 691.3       731.0 to 751.9       566.6 to 683.6       732.7 to 752.6
+TT     401.9 to 490.6       508.4 to 522.0       410.5 to 487.3       510.1 to 523.0
+FF     316.0 to 376.9       380.7 to 390.8       320.9 to 376.5       382.2 to 391.8
 ====== ==================== ==================== ==================== ====================
 
-axil_clk's registers arrive 38 ps later at SS and 20 ps later at FF than in
-release 1.3. The chain of delay buffers at axil_clk's root is sized at the
-clock stage against the core registers' mean arrival on placement
-estimates, which read the core tree about 60 ps slower at SS than the
-routed top does. Paths between the two clocks inside the block carry that
-offset, and the sign-off's timing of both modes passes with it.
+axil_clk's registers arrive 65.5 ps after the mean of core_clk's at SS and
+18.0 ps after it at FF (``make clock-regions``, run r24). The chain of
+delay buffers at axil_clk's root is sized at the clock stage against the
+core registers' mean arrival on placement estimates, which read the core
+tree about 46 ps slower at SS than the routed top does. Paths between the
+two clocks inside the block carry that offset, and the sign-off's timing of
+both modes passes with it and with the pin-to-pin budget above.
 
 4 Resets
 ========
@@ -229,8 +230,8 @@ manifest. The tile's views do not.
 - The SDC of each mode is written out from the database after the project's
   own SDC has been read there, so the port budgets, which count from the
   mean clock arrival at the registers, appear as plain values against a
-  reference pin. In release 2.0 these are a register of the weight buffer
-  (u_wbuf1) for core_clk and one of the AXI4-Lite interface for axil_clk,
+  reference pin. In release 2.1 these are a register of the weight stream
+  (u_stream_out) for core_clk and one of the AXI4-Lite interface for axil_clk,
   as the SS session of the hand-off takes them; the sign-off takes its own
   at each corner, on the mean arrival. The SDC keeps the board's driving
   cell (BUFx4_ASAP7_75t_R), a load of 10 fF on every port and the clock
@@ -260,8 +261,8 @@ inverts when it passes an odd number of them. Release 2.0 adds the two
 registers of ADDR_ERR (STATUS and IRQ_ENABLE bit 3) to the chains, so eight
 chains carry one flop more than the others and their inversion changes
 against release 1.3, whose base had the latch in chain 8. The chains, from
-build/gavotte/scan_chains.txt (``make top``, placement stage, release 2.0),
-are listed below.
+build/gavotte/scan_chains.txt (``make top``, placement stage, release 2.1,
+the same as release 2.0's), are listed below.
 
 =================================== ====== ============= =========
 Chains                              Flops  Lockup latch  Inverting
@@ -308,16 +309,18 @@ block exponent) are in the Gavotte-MUD interface specification, section 4.
 9 Sign-off state
 ================
 
-The views are those of release 2.0 (run r23, built at commit b85e0c6). The
-tile, closed and recovered, has SIGNOFF PASS, and the recovered tile passes
-the release bars; its views are byte-equal to releases 1.2 and 1.3. Both
-tops, closed and recovered, pass every check of the sign-off command but
-one, which stays open: the mutation score of the top's draw (25 of 30
-caught, against 26). It changes no view. The recovered top's leakage goal
-reads 0.218 of the closed top's own-cell leakage, against at most 0.5. The
-top's starting utilization is open because the spine cannot come lower than
-15.36 um. The recovered top reads +5.3 ps of setup at SS, which is the
-recovery's 5 ps margin, and +1.35 ps of hold at FF on the input ports.
-Flat timing of the top with its recovered tiles, in OpenSTA, passes in both
+The views are those of release 2.1 (run r24, databases built at commit
+1d10180). The tile, closed and recovered, has SIGNOFF PASS, and the
+recovered tile passes the release bars; its views are byte-equal to
+releases 1.2 to 2.0. Both tops, closed and recovered, pass every check of
+the sign-off command but one, which stays open: the mutation score of the
+top's draw (25 of 30 caught, against 26). It changes no view. Timing holds
+the pin-to-pin budget of section 3 in both modes at SS and FF: the paths
+between the two clocks read +48.8 ps of setup and +14.1 ps of hold at
+worst. The recovered top's leakage goal reads 0.124 of the closed top's
+own-cell leakage, against at most 0.5. The top's starting utilization is
+open because the spine cannot come lower than 15.36 um. The recovered top
+reads +5.2 ps of setup at SS, which is the recovery's 5 ps margin, and
++5.3 ps of hold at FF on the input ports. Flat timing of the top with its recovered tiles, in OpenSTA, passes in both
 modes at SS and FF, and every port path reads as in the top's own sign-off
-(+5.3 ps setup at SS, +1.4 ps hold at FF).
+(+5.2 ps setup at SS, +5.3 ps hold at FF).

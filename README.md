@@ -8,36 +8,55 @@ for the 16 x 64 MMSE weights. Channel estimates arrive and weights leave on
 is hardened on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C) as sixteen identical
 tiles (`gavotte_tile`) and a top level (`gavotte`) with four SRAMs.
 
-![Routed top level of release 2.0 (run r23), the recovered top: sixteen tiles in two rows around the spine, SRAMs upright in the end columns](doc/gavotte_layout.png)
+![Routed top level of release 2.1 (run r24), the recovered top: sixteen tiles in two rows around the spine, SRAMs upright in the end columns](doc/gavotte_layout.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a new base layout of the top with register-map revision 2 in
-its RTL. rtl/ is the frozen RTL of the release and both levels are built
-from it directly. The tile is release 1.2's, byte for byte (routed DEF and
-GDS, closed and recovered, and its hand-off views), and the top keeps the
-outline, tile positions, spine and SRAM places, its abstract and its pin
-table. The top's flow was changed at the causes that run r18 traced
-(specification 7.2, 7.3 and 8.1; run r22):
+Release 2.1 gives the SoC a skew budget of its own between the two clock
+pins and signs the top off with it. axil_clk is core_clk divided by 2
+outside the block, so the skew between the pins comes from the SoC's clock
+tree and is no part of the block's uncertainty (28 ps setup, 8 ps hold),
+which is its own margin. The SoC keeps axil_clk's rising edges within 20 ps
+of core_clk's at the pins, early or late, in both modes (integration notes,
+section 3). The constraints of both modes add those 20 ps to every path
+between the two clocks, both ways (48 ps setup, 28 ps hold), and the
+hand-off SDC carries them. The flow laid the top out again with them. The
+RTL, the tile (byte-equal to release 1.3's), the outline, the pins and the
+abstract are release 2.0's.
 
-- Hold on port paths is mended only on the extraction after detailed
-  routing, where the port budgets' reference register is the sign-off's
-  within 3 ps; the clock stage and the route stage's repair before
-  detailed routing leave port paths out.
-- Every hold repair of the top puts its cells on the branch of the pin that
-  misses, not on the pin or a shared branch, so the valid inputs on the
-  enable multiplexers' selects no longer carry the data bits' hold cells.
-- The SDC is read on a for-timing extraction after detailed routing, and
-  the router's routed repair pads only ends that miss, keeps its buffers
-  and extracts every net exactly.
-- The top's leakage recovery reads the sign-off's own extraction and leaves
-  the router's joint-input delay out, so its setup margin came down from 30
-  to 5 ps, as the tile's.
+The rebuilt top showed three faults of the flow, each mended at its cause
+(run r24, specification 7.3):
 
-The figures below come from run r23 (`make signoff SIGNOFF_FLAGS=--record`
-from an empty build at commit b85e0c6, then `make release`). The later
-commits of release 2.0 change checks, trials, documents and records, not
-the databases, so any of them rebuilds release 2.0.
+- The routed hold ECO counted the port margin from the flow's single
+  reference register, which can arrive after the FF mean where the
+  sign-off takes its own (4.8 ps on the first rebuild, which read -2.1 ps
+  of hold on 28 input ends). The margin now adds that lead.
+- A pass of the branch repair mends one branch per register pin, and the
+  hold-critical path moves to the other branch of a two-input gate once the
+  first is padded. The pass now repeats while it adds cells.
+- The route stage's removal of dead repair chains missed clock inverters,
+  and one left undriven failed the sign-off's structure check.
+
+The recovered top's leakage goal counts against the rebuilt closed top,
+which leaks 0.5410 mW at TT on the workload (0.5314 mW in release 2.0).
+
+No path between the clocks missed, on release 2.0's layout with the budget
+or on the new one, so no ECO was needed for them. Worst slack of those
+paths in the functional mode (setup at SS, hold at FF; run r24):
+
+| Paths | Release 2.0, without the budget | Release 2.0's layout, with it | Release 2.1 |
+|---|---|---|---|
+| setup, core_clk to axil_clk | +100.4 ps | +80.4 ps | +48.8 ps |
+| hold, core_clk to axil_clk | +22.3 ps | +2.3 ps | +20.1 ps |
+| setup, axil_clk to core_clk | +20.6 ps | +0.6 ps | +81.7 ps |
+| hold, axil_clk to core_clk | +35.1 ps | +15.1 ps | +14.1 ps |
+
+The figures are the recovered top's; the closed top's are in the run
+record. The figures below come from run r24: the layout, recovery and
+hand-off of both levels at commit 1d10180 (the later commits change checks,
+records, goals and documents, not the databases), the sign-off command with
+`--record` on all four configurations, the release bars on the recovered
+ones and `make project-checks`, each step of `make signoff` run by hand.
 
 | Configuration | Verdict |
 |---|---|
@@ -47,95 +66,95 @@ the databases, so any of them rebuilds release 2.0.
 | gavotte_recovered (the release's top) | SIGNOFF OPEN: 29 checks pass, [frozen] against the closed top included; the mutation score stays open; release bars: SIGNOFF FAIL on the mutation score alone (30 checks pass, record 17 of 17) |
 
 Both tops meet every timing, electrical, power, IR, DRC, LVS, equivalence
-and goal check. The leakage goal, open in release 1.3 at 0.524, reads 0.218.
-The design is not signed off while the top's mutation score is 25 of 30
-against 85% (signoff/pending).
+and goal check, with the budget, in both modes at SS and FF. The design is
+not signed off while the top's mutation score is 25 of 30 against 85%
+(signoff/pending).
 
-### Release 1.3 against release 2.0
+### Release 2.0 against release 2.1
 
-The table gives the release's tops (release 1.3: release 1.2's closed top
-and the metal-changed recovered top of run r21; release 2.0: run r23).
+The table gives the release's tops (release 2.0: run r23; release 2.1:
+run r24).
 
-| Figure | Release 1.3 | Release 2.0 |
+| Figure | Release 2.0 | Release 2.1 |
 |---|---|---|
-| Setup at SS, closed top | +21.9 ps | +56.4 ps |
-| Setup at SS, recovered top | +22.1 ps (recovery margin 30 ps) | +5.3 ps (margin 5 ps) |
-| Hold at FF, both modes | +10.9 ps | +1.35 ps |
-| Hold cells in the closed top | 1,155 | 827 |
-| core_clk arrival at SS, all registers mean / skew | 680.3 / 81.1 ps | 679.8 / 69.3 ps |
-| core_clk arrival at SS, east fifth mean / skew | 699.3 / 74.4 ps | 671.4 / 20.8 ps |
-| core_clk arrival at SS, west fifth mean / skew | 681.5 / 16.4 ps | 703.8 / 16.0 ps |
-| Own-cell leakage at TT on the workload, closed / recovered | 7.8 / 4.1 uW | 15.8 / 3.4 uW |
-| Leakage goal (recovered over closed, at most 0.5) | 0.524 | 0.218 |
-| RVT / SLVT share of the recovered top's cells | 97.3% / 0.3% | 99.1% / 0.1% |
-| Power on the workload, recovered top with tiles | 155.69 mW | 155.97 mW |
-| Static IR drop, worst rail | 0.90% | 0.81% |
-| Starting utilization of the top | 50.9% / 51.1% with spares | 50.9% (51.1% with the spare cells) |
-| Top spares used | 26 (2 flops, 24 gates) by the metal-only change | none; all 12 clusters free (24 flops) |
-| Flat timing, func SS setup / FF hold (recovered pair) | +9.4 / +7.6 ps | +5.3 / +1.4 ps, the top's own paths (all four modes and corners pass) |
-
-The closed top leaks more of its own than release 1.2's, because its
-repairs took more L and SL cells (RVT 87.3% against 91.5%), and the recovery
-at 5 ps of margin takes back more (2,412 swaps against 1,268).
+| Skew between the clock pins, booked | none (edges taken as aligned) | 20 ps either way, on top of 28 / 8 ps |
+| Setup at SS, closed top | +56.4 ps | +39.9 ps (s_axis_h_tvalid to u_stream_in.ready_q) |
+| Setup at SS, recovered top | +5.3 ps | +5.2 ps (recovery margin 5 ps) |
+| Hold at FF, both modes | +1.35 ps | +5.3 ps (s_axis_h_tdata[123] to u_hbuf1) |
+| Hold cells in the closed top | 827 | 1,033 |
+| Port skew at the port registers | 37.6 ps | 23.4 ps |
+| core_clk arrival at SS, all registers mean / skew | 679.8 / 69.3 ps | 689.0 / 49.1 ps |
+| axil_clk registers after core_clk's mean, SS / FF | 74.9 / 22.3 ps | 65.5 / 18.0 ps |
+| Closed top's leakage at TT, with the SRAMs | 0.5314 mW | 0.5410 mW |
+| Leakage goal (recovered over closed, at most 0.5) | 0.218 | 0.124 |
+| RVT / SLVT share of the recovered top's cells | 99.1% / 0.1% | 99.1% / 0.0% |
+| Power on the workload, recovered top with tiles | 155.97 mW | 156.00 mW |
+| Static IR drop, worst rail | 0.81% | 0.84% |
+| Wire length of the top | 318,675 um | 315,778 um |
+| Flat timing, func SS setup / FF hold (recovered pair) | +5.3 / +1.4 ps | +5.2 / +5.3 ps, the top's own paths (all four modes and corners pass) |
 
 ### Open
 
 - The top's mutation score: 25 of 30 caught against 85%, the same draw and
-  survivors as releases 1.0 to 1.3 (signoff/pending).
-- The top's starting utilization: 50.9% (51.1% with the spare cells)
-  against 56%, because the spine cannot come lower than 15.36 um
-  (signoff/pending).
-- Weaknesses: hold at FF on the input ports is +1.35 ps at sign-off; the
-  flow's single reference register for both corners lies 2.7 ps after the
-  FF mean, and the router's extraction reads the rest (design review RW-5).
-  axil_clk's registers arrive 74.9 ps after core_clk's mean at SS, because
-  its delay chain is sized on placement estimates (RW-9). The spare mix of
+  survivors as releases 1.0 to 2.0 (signoff/pending).
+- The top's starting utilization: 50.9% (51.1% with the spare cells) against 56%, because the
+  spine cannot come lower than 15.36 um (signoff/pending).
+- Weaknesses: the flow takes one port reference register for both
+  corners and times on the router's extraction, so the sign-off can read
+  input-port hold at FF a few ps below the flow's aim (+1.06 ps on a trial
+  build, +5.3 ps on the release; design review RW-5). axil_clk's
+  registers arrive 65.5 ps after core_clk's mean at SS, because its delay
+  chain is sized on placement estimates (RW-9). The spare mix of
   specification 6.6 for a later base was not built (RW-10). The flow's own
   final report times on the router's extraction, which reads the top's
-  setup tens of ps below the sign-off on carry chains (run r22).
-- The metal-only stage was tried on the new base with a spare flop (the
-  interrupt one cycle later): frozen, equiv, rtl, slack and clocks pass,
-  8 nets rerouted (run r23, outside the release).
+  setup below the sign-off on carry chains (run r22). The routed branch
+  repair's second and third passes placed 109 delay cells for 15 ends
+  (run r24).
+- The metal-only stage's trial on the top (`make eco-trial`, the interrupt
+  one cycle later through a spare flop) was run on release 2.0's layout at
+  commit b53d086 (run r23), and not on release 2.1's.
+- The limits of a speed grade 2 (1.1875 GHz in grade 1's outline) stand in
+  signoff/ as given; no grade-2 configuration is built.
 
 ## Earlier releases
 
-The notes of releases 1.3, 1.2 and 1.1, with release 1.0's figures, are in
-the Gavotte-MUD release notes (doc/release_notes.rst). Each release is
-rebuilt from its own commit: release 1.3 from c616325 (its figures from 2a449f3, run r21),
+The notes of releases 2.0, 1.3, 1.2 and 1.1, with release 1.0's figures,
+are in the Gavotte-MUD release notes (doc/release_notes.rst). Each release
+is rebuilt from its own commit: release 2.0 from b53d086 (its figures from
+b85e0c6, run r23), release 1.3 from c616325 (its figures from 2a449f3, run r21),
 release 1.2 from 9f56e54 (run r17), release 1.1 from a232577 (run r12) and
 release 1.0 from 5346bee (run r10).
 
 ## Targets and results
 
 The table below gives each target of the requirements against the measured
-figure of release 2.0 (run r23, built at commit b85e0c6) unless another run
-is named. The top's figures are those of the release's top, the recovered
-top, with the closed top's where they differ.
+figure of release 2.1 (run r24, databases built at commit 1d10180) unless
+another run is named. The top's figures are those of the release's top, the
+recovered top, with the closed top's where they differ.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +37.1 ps (recovered +9.4), top +5.3 ps (closed +56.4); flat, top with recovered tiles, +5.3 ps | r23 | met |
-| Hold, SS and FF, both modes | slack >= 0 | tile +7.6 ps, top +1.35 ps; flat +1.4 ps at FF | r23 | met |
-| Column step | <= 24 cycles | 20 cycles | bench workload, r23 | met |
-| Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload, r23 | met |
+| Setup, SS with 5% OCV, func and shift | slack >= 0 at 941.176 ps | tile +37.1 ps (recovered +9.4), top +5.2 ps (closed +39.9); flat, top with recovered tiles, +5.2 ps | r24 | met |
+| Hold, SS and FF, both modes | slack >= 0 | tile +7.6 ps, top +5.3 ps; flat +5.3 ps at FF | r24 | met |
+| Paths between the clocks, with the SoC's 20 ps pin-to-pin budget | slack >= 0, both modes, SS and FF | setup +48.8 ps, hold +14.1 ps at worst | r24 (crossing-timing) | met |
+| Column step | <= 24 cycles | 20 cycles | bench workload, r24 | met |
+| Bundle interval per two resource blocks | <= 2,400 cycles | 1,952 cycles | bench workload, r24 | met |
 | Starting utilization, tile | 62% | 61.6% (62.3% with the spare cells) | r03, r17 | met |
-| Starting utilization, top | 56% | 50.9% (51.1% with the spare cells) | r23 | open |
-| Die area, top (outline goal) | <= 123,500 um2 | 123,012 um2 | r23 | met |
-| Die area, tile (outline goal) | <= 6,350 um2 | 6,333 um2 | r23 | met |
-| SLVT share | <= 25% of cells | tile 2.2%, top 0.1% after recovery | r23 (check-vt) | met |
-| RVT share after leakage recovery | >= 30% of cells | tile 76.9%, top 99.1% | r23 (check-vt) | met |
-| Leakage recovery goal (the project's) | at most half of the closed level's own-cell leakage | tile 0.361, top 0.218 (all-RVT floor 0.231) | r23 | met |
-| Static IR drop | tile 1%, top 2% | tile 0.34%, top 0.81% worst rail | r23 | met |
-| Size | about 450,000 cells | 413,515 at synthesis (16 x 24,893 + 15,227) | r23 | met |
-| Flat timing across both levels | slack >= 0 | recovered pair func SS +5.3 ps setup, func FF +1.4 ps hold, shift over +4,300 ps setup and +1.4 ps hold; closed pair +37.1 / +1.4 ps; in OpenSTA, port paths equal to the top's own sign-off | r23 | met |
-| Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%), 17 of 20; tile 27 of 30, 19 of 20 | r23 | open |
-| Sign-off | SIGNOFF PASS at every level | tile PASS at both stages; both tops OPEN on mutants alone | r23 | open |
+| Starting utilization, top | 56% | 50.9% (51.1% with the spare cells) | r24 | open |
+| Die area, top (outline goal) | <= 123,500 um2 | 123,012 um2 | r24 | met |
+| Die area, tile (outline goal) | <= 6,350 um2 | 6,333 um2 | r24 | met |
+| SLVT share | <= 25% of cells | tile 2.2%, top 0.0% after recovery | r24 (check-vt) | met |
+| RVT share after leakage recovery | >= 30% of cells | tile 76.9%, top 99.1% | r24 (check-vt) | met |
+| Leakage recovery goal (the project's) | at most half of the closed level's own-cell leakage | tile 0.361, top 0.124 | r24 | met |
+| Static IR drop | tile 1%, top 2% | tile 0.34%, top 0.84% worst rail | r24 | met |
+| Size | about 450,000 cells | 413,439 at synthesis (16 x 24,893 + 15,151) | r24 | met |
+| Flat timing across both levels | slack >= 0 | recovered pair func SS +5.2 ps setup, func FF +5.3 ps hold, shift over +4,300 ps setup and +5.3 ps hold; closed pair +37.1 / +5.3 ps; in OpenSTA, port paths equal to the top's own sign-off | r24 | met |
+| Mutants caught | >= 85% all, 70% control | top 25 of 30 (83.3%), 17 of 20; tile 27 of 30, 19 of 20 | r24 | open |
+| Sign-off | SIGNOFF PASS at every level | tile PASS at both stages; both tops OPEN on mutants alone | r24 | open |
 
 CI (.ci/run, which calls `make ci`, with an empty HOME and an empty build
-folder) passed all 14 steps in 1,320 s on commit 97b1266 (release 1.3).
-It was not run on release 2.0's commits in this session; they change the
-Makefile's sources of the top (rtl/ directly) and the top's sign-off
-configuration in scripts/ci.sh.
+folder) passed in 1,277 s on commit b53d086 (release 2.0), when it landed.
+It was not run on release 2.1's commits before they landed.
 
 ## Repository
 
