@@ -810,14 +810,15 @@ both corners, and are estimates.
      - axil_clk is aligned to core_clk at SS only, so crossings lose setup
        at SS and hold at FF.
      - moderate
-     - None in this release: the crossings' worst setup reads +75.2 ps
-       (axil reset into u_regs) and their hold passes. The chain is sized
-       on placement estimates of core_clk's tree, which read it about 60 ps
+     - None: with the clock pins' 20 ps budget (CK-1) the crossings read
+       +48.8 ps of setup and +14.1 ps of hold at worst. The chain is sized
+       on placement estimates of core_clk's tree, which read it about 46 ps
        slower at SS than the routed top, so axil_clk's registers arrive
-       74.9 ps after core_clk's mean at SS and 22.3 ps at FF (38 and 20 ps
-       later than in release 1.3).
-     - Sign-off slack check of run8; region report (run r22); hand-off
-       Liberty (integration notes, section 3).
+       65.5 ps after core_clk's mean at SS and 18.0 ps at FF (74.9 and
+       22.3 ps in release 2.0).
+     - Sign-off slack check of run8; region report (run r22); crossing
+       timing and region report (run r24); hand-off Liberty (integration
+       notes, section 3).
      - open as a weakness; no change to the delay chain
    * - RW-10
      - Specification 6.6 asks the next base for a spare cluster inside the
