@@ -216,9 +216,14 @@ FF, 65.5 and 18.0 ps after core_clk's (74.9 and 22.3 ps in release 2.0).
 The synthesized top has 76 cells fewer than release 2.0's (15,151), since
 synthesis reads the changed SDC.
 
-7 Not run
-=========
+7 Not run, and CI
+=================
 
-- The metal-only stage's trial (make eco-trial) was not run on this
-  layout; it runs at commit b53d086 on release 2.0's layout (run r23).
-- CI (.ci/run) was not run before landing.
+- The metal-only stage's trial (make eco-trial, at commit 15b6ab7) stopped
+  on this layout at the first edit of eco/trial/irq_late.change ("no pin on
+  the nets of irq_early to place it by"): the change names release 2.0's
+  nets (_18139_, _04149_). It runs at commit b53d086 on release 2.0's
+  layout (run r23), and was not rewritten for this one.
+- The leakage floor (make leakage-floor) was not measured on this layout.
+- CI (.ci/run, make ci) ran once, on commit 2fd9adf in a fresh clone with
+  an empty HOME: 14 steps passed, none failed, in 1,078 s.

@@ -111,8 +111,10 @@ run r24).
   repair's second and third passes placed 109 delay cells for 15 ends
   (run r24).
 - The metal-only stage's trial on the top (`make eco-trial`, the interrupt
-  one cycle later through a spare flop) was run on release 2.0's layout at
-  commit b53d086 (run r23), and not on release 2.1's.
+  one cycle later through a spare flop) runs at commit b53d086 on release
+  2.0's layout (run r23). Its change names that layout's nets, and on
+  release 2.1's layout it stops at its first edit, finding no pin on the
+  net it names (run r24); it stays in eco/trial/, outside the build and CI.
 - The limits of a speed grade 2 (1.1875 GHz in grade 1's outline) stand in
   signoff/ as given; no grade-2 configuration is built.
 
@@ -153,8 +155,8 @@ recovered top, with the closed top's where they differ.
 | Sign-off | SIGNOFF PASS at every level | tile PASS at both stages; both tops OPEN on mutants alone | r24 | open |
 
 CI (.ci/run, which calls `make ci`, with an empty HOME and an empty build
-folder) passed in 1,277 s on commit b53d086 (release 2.0), when it landed.
-It was not run on release 2.1's commits before they landed.
+folder) passed all 14 steps in 1,078 s on commit 2fd9adf of release 2.1,
+in a fresh clone; the later commits change documents only.
 
 ## Repository
 
