@@ -169,7 +169,7 @@ in a fresh clone; the later commits change documents only.
 | tests/cases/ | test inputs written for this project, with their generators, and bad inputs of the project's checks |
 | tests/mutants/, tests/formal/ | surviving mutants as patches, and the formal runs behind them |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, scan, placement, clock and ECO scripts by level, the hand-off, and release 1.3's sums of the views that release 2.0 keeps |
+| flow/ | floorplan, scan, placement, clock and ECO scripts by level, the hand-off, and release 1.3's sums of the views that releases 2.0 and 2.1 keep |
 | eco/ | leakage-recovery ECO on the routed databases; the metal-only ECO stage on spare cells, release 1.3's change as its record (addr_err.change), and the trials on the top (eco/trial/) and the tile (eco/trial_tile/) |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | sign-off configurations, locked limits and the pending list |
@@ -200,6 +200,7 @@ shift of both levels, and ends with a pass and fail count. Other targets:
 | `make signoff` | the whole flow from a clean build (both levels from rtl/), the recovery and the hand-off, then the sign-off command on both tiles and both tops and the project's own checks (`make project-checks`) |
 | `make release` | the sign-off command with the release bars on the recovered tile and the recovered top, after `make signoff` with `SIGNOFF_FLAGS=--record` and a commit of runs/signoff.csv |
 | `make check-release-views` | the tile's routed DEF and GDS, closed and recovered, its hand-off views and the top's abstract and pin table against release 1.3's sums (flow/release_1.3.sha256) |
+| `make crossing-timing` | worst setup and hold of the paths between core_clk and axil_clk on each top's sign-off output, both modes, SS and FF (scripts/crossing_timing.tcl), into build/reports/crossing_timing.txt |
 | `make clock-regions` | core_clk's arrival and skew by region and unit at both corners, port registers against the mean, leaves by region (scripts/clock_regions.tcl) |
 | `make tile-trial`, `make tile-trial-flat` | the metal-only stage on the recovered tile with a spare flop brought into use, its sign-off and flat timing with sixteen changed tiles, in a scratch folder (run r19) |
 | `make eco-trial`, `make eco-trial-new-cell` | the metal-only ECO stage on the recovered top with a spare flop brought into use (the interrupt one cycle later), its sign-off checks of the layout and netlist, in a scratch folder outside the build (ECO_TRIAL), and its refusal of a change that needs a new cell |
